@@ -1,0 +1,358 @@
+Supercluster builder specification
+==================================
+
+The supercluster builder takes one full barrel event of 32 x 72 calorimeter towers every 324 cycles of a 1.443 GHz clock and
+returns up to 12 calibrated, ET-sorted superclusters for it. Four identical hardened tiles (``cluster_tile``) each find and grow
+clusters in one 16 x 36 quadrant, a hardened merger (``cluster_merger``) combines the 64 clusters into superclusters, and the
+top (``supercluster_builder``) ingests the tower stream, decodes configuration packets, owns the clock and reset, and drives
+the output stream. The design is in ASAP7 at SS, 0.63 V, 100 C.
+
+Ports and registers at every level are listed in the interface specification (doc/interface.rst). Integration notes,
+including the abstracts, pin order and budget tables, are in doc/integration.rst.
+
+Parameters
+----------
+
+The sweep rows per cycle R is ``SWEEP_ROWS`` in ``supercluster_pkg``. It must divide 36, so it is one of 2, 3, 4, 6 and 9.
+The hardened blocks take no parameter override, so R is a package constant for the whole design. R was chosen after the
+first synthesis of every level to come nearest the planned total of 320,000 cells (see runs/ for the counts).
+
+============================== ===================================================
+Quantity                       Value
+============================== ===================================================
+Clock                          ``clk``, 0.693 ns (36 x 40.079 MHz)
+Event                          288 words of 128 bits, 8 towers a word
+Event period                   324 cycles, sof to sof
+Tile quadrant                  16 columns (eta) x 36 rows (phi)
+Seeds kept per tile            16
+Label                          16 bits
+Sweep                          36/R + 4 cycles, at most 8 sweeps an event
+Cluster ET sum                 22 bits
+Superclusters per event        at most 12
+============================== ===================================================
+
+Event layout and coordinates
+----------------------------
+
+Word w (0 to 287) of an event holds phi = w / 4 (integer division) and eta = 8 (w mod 4) to 8 (w mod 4) + 7. Tower i of a word
+is in bits 16i+15 to 16i, with ET in bits 9 to 0 and six flag bits in 15 to 10. The flags are stored and ignored by the
+algorithm. The word that comes with ``tower_sof`` is word 0.
+
+Tile t = 2 ph + eh, where eh = 1 for eta 16 to 31 and ph = 1 for phi 36 to 71. Every tile works in local coordinates:
+
+- local column (eta) c = eh ? 31 - eta : eta,
+- local row (phi) r = ph ? 71 - phi : phi.
+
+Local column 15 faces the eta neighbour and local row 35 faces the phi neighbour. Local column 0 is the end of the barrel and
+has no neighbour. Local row 0 faces the phi neighbour across the phi wrap (phi 0 of tile 0 lies next to phi 71 of tile 2).
+The top reorders towers into local order, so all four tiles are identical and differ only in ``tile_index``.
+
+Every tile has exactly three neighbours. The eta neighbour is t xor 1, the phi neighbour t xor 2 and the diagonal neighbour
+t xor 3. Each tile sees the others' towers as a halo around its own 16 x 36 array:
+
+================================ ======================================================
+Halo position (local)            Source
+================================ ======================================================
+column 16, rows 0 to 35          eta neighbour, column 15 of the same row
+row 36, columns 0 to 15          phi neighbour, row 35 of the same column
+row -1, columns 0 to 15          phi neighbour, row 0 of the same column
+column 16, row 36                diagonal neighbour, column 15 row 35
+column 16, row -1                diagonal neighbour, column 15 row 0
+column -1, every row             none, zero
+================================ ======================================================
+
+Processing
+----------
+
+An event passes through four steps.
+
+1. Seed finding. A tower is a seed if its ET is at least the seed threshold, its ET is not zero, and it is the local
+   maximum of its 3 x 3 window (halo included). Ties are broken by global position p = 32 phi + eta, taken without the
+   phi wrap (phi 71 lies above phi 0). A tower is the maximum when, for each of its eight neighbours, its ET is larger, or
+   equal with its own p larger. Each pair of neighbours agrees on their order, so a plateau gives exactly one seed, also
+   across a tile edge.
+2. Growth. Each tile keeps at most 16 seeds, the first 16 in scan order (local row 0 to 35, and in a row local column 0
+   to 15). Seed i of tile t gets the label {seed ET[9:0], t[1:0], i[3:0]}. Label zero means no cluster. Every other tower
+   starts at label zero. Each sweep then replaces the label of every tower whose ET is at or above the neighbour threshold by
+   the largest label in its 3 x 3 window, taken from the labels before that sweep (a Jacobi update). Towers below the
+   neighbour threshold keep their label. The larger label wins, so the higher-ET seed wins where regions meet and ties
+   resolve the same way in every tile.
+3. Accumulation. Each tower with a non-zero label adds its ET to that label's cluster. The cluster's position is its seed
+   tower (global eta and phi). A cluster whose sum is zero is not sent.
+4. Merging. Of the clusters not yet absorbed, the one with the highest ET seeds a supercluster (larger tile and index win
+   a tie). A phi-eta window is looked up from its ET and eta, and every unabsorbed cluster inside the window is absorbed
+   into it. This repeats until every cluster is absorbed or 12 superclusters exist. Each supercluster is then calibrated
+   and the 12 are sorted by calibrated ET.
+
+Sweeps and exchange
+~~~~~~~~~~~~~~~~~~~
+
+Before the first sweep, one exchange round carries the seed labels (the halo is cleared first and the round counts as a
+change), so that sweep 1 sees the neighbours' seeds. After every sweep each tile sends its boundary labels to its three
+neighbours together with a change flag, which is set when any of its own labels changed in that sweep. Each tile ORs its
+own flag with the three it receives. All four tiles are neighbours of each other, so they all take the same decision:
+they stop after sweep k when no tile changed in sweep k, or after sweep 8. When sweep 8 still changed a label, the event
+is flagged as not converged (sweep limit). Labels reach the neighbour's input registers at most 4 cycles after the sweep
+that made them ends, and a sweep takes exactly 36/R + 4 cycles, of which 36/R update the array.
+
+The reference model in model/ and the RTL agree on every label: the stop rule compares exact label arrays, so the number
+of sweeps, and the labels after the last one, are the model's.
+
+Accumulator, partial slots and overflow
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each tile has 16 own slots, one per own seed index, and 16 partial slots for labels of other tiles. A tower whose label
+belongs to the tile adds its ET to own slot i, where i is the label's seed index. A tower whose label belongs to another
+tile T goes to partial slot i of the same index. The first such tower in scan order binds partial slot i to tile T for
+the event. A later tower with index i from a third tile cannot be held: its ET is dropped and the partial overflow flag is
+set for the event.
+
+After the pass each bound partial slot is sent to its owning tile over the exchange link to that tile, and the owner adds
+it to its own slot i. Every tile then sends at most 16 complete clusters. Sums are 22 bits wide, which holds the whole
+barrel at full scale (2304 x 1023), so no sum can overflow.
+
+More than 16 seeds in a tile set the seed overflow flag for the event. The extra seeds are counted as not kept, their
+towers start at label zero, and growth runs on the kept seeds.
+
+Merger rounds, window table and calibration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The merger holds the 64 cluster records by id = 16 tile + index. A round takes the unabsorbed cluster of highest ET (on a
+tie the larger id) as seed s and absorbs every unabsorbed cluster c that satisfies both
+
+- | eta_c - eta_s | <= weta, and
+- min(| phi_c - phi_s |, 72 - | phi_c - phi_s |) <= wphi.
+
+The seed absorbs itself. The supercluster's raw ET is the sum of the absorbed clusters' ET, its position is the seed's and
+its size is the number of clusters absorbed. Rounds stop when no unabsorbed cluster is left. When 12 superclusters exist
+and clusters remain, the event is flagged with supercluster overflow and the rest are dropped.
+
+The window half-widths come from the window table, 64 entries of 8 bits at address {ET bin[2:0], eta bin[2:0]} of the
+seed cluster:
+
+- eta distance d = eta < 16 ? 15 - eta : eta - 16 (0 is the middle of the barrel),
+- eta bin = d / 2,
+- ET bin = min(7, max(0, msb(ET) - 3)), where msb(ET) is the position of the highest set bit, so ET below 16 is bin 0
+  and 1024 or more is bin 7,
+- weta = entry[3:0], wphi = entry[7:4].
+
+Calibration reads one 32-bit word per supercluster from the 256-word table at address {d[3:0], cal ET bin[3:0]}, where
+cal ET bin = min(15, max(0, msb(ET) - 2)) of the raw ET. The word holds an unsigned gain in bits 31 to 16 and a signed
+(two's complement) offset in bits 15 to 0. The calibrated ET is ((raw ET x gain) >> 12) + offset, clamped to 0 and to
+2^22 - 1. The superclusters are sent in order of calibrated ET, highest first; a tie keeps the round order. The table has
+no reset value, so it must be loaded before the first event whose superclusters are used.
+
+Configuration
+-------------
+
+Configuration packets share the tower stream between events. A packet is a header word followed by its payload words,
+one 32-bit item a word in bits 31 to 0 (bits 127 to 32 are ignored). A header is recognised only when all of these hold:
+
+- bits 127 to 96 equal the signature ``A5C3_3C5A`` (hex),
+- bits 87 to 80 and 47 to 1 are zero,
+- the XOR of all 128 bits is zero (bit 0 is the parity bit).
+
+The header then gives opcode (bits 95 to 92), target (91 to 88), address (79 to 64) and count (63 to 48). A write carries
+count payload words, written at address, address + 1 and on. A read has no payload and queues count readback words. A
+header that is recognised but whose opcode is neither write (1) nor read (2), whose target is not 0, 1 or 2, whose count is
+0 or more than 32, or whose address range leaves the target's table, sets the packet error flag. The payload words of such
+a packet are skipped, up to count words. A read packet that finds the readback queue full (4 packets) is dropped with the
+packet error flag.
+
+A 32-word packet of one item a word keeps the rate of table requests at one a cycle, so the merger's table request FIFO
+(32 entries, at least the longest packet) never overflows; the calibration reads of an event take the SRAM port for at
+most 12 cycles in 324.
+
+Which event sees a write
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A write to the thresholds or the window table is seen by every event whose sof follows the packet, and by no event
+before it. To keep that while earlier events are still in the pipeline:
+
+- the top holds the latest thresholds and sends them with each complete event, and each tile keeps one copy for each of
+  its two tower buffers, taken when that buffer's event is complete;
+- the merger writes window entries into a pending table at once, and copies the whole pending table into one of four
+  event copies when an event is complete (copy event number mod 4). The merger's rounds read the copy of their event.
+  An event leaves the merger within 2 event periods of its sof, so four copies are never overwritten while in use.
+
+An event is complete when its word 287 arrives, and no packet can arrive between an event's sof and its word 287, so taking
+the copy at completion is the same as taking it at the sof.
+
+The calibration table is an SRAM and has one copy. A calibration write is performed within 64 cycles of its payload word,
+in the order received. An event whose calibration starts after that sees the new word. Every event whose sof follows the
+packet therefore sees it, since calibration starts at least 200 cycles after an event's last word. An event whose sof came
+before the packet (at most two are in flight) can see either the old or the new word for each supercluster.
+
+Control registers
+~~~~~~~~~~~~~~~~~
+
+The top holds four control registers (target 0). Their bits are listed in the interface specification. The status
+register holds the sticky flags, which also drive the ``sb_`` outputs, and a write of one to a bit clears it at once.
+
+Framing and errors
+------------------
+
+The ingest has three states: hunting, in an event, and between events.
+
+- Hunting follows reset and every framing error. A word with sof starts an event. A recognised header is decoded as a
+  packet, so that tables can be loaded between reset and the first event. Every other word is discarded without a flag.
+- In an event, the 288 words must arrive in 288 consecutive cycles. A cycle without valid ends the event as short, and an
+  sof at word 1 to 287 ends it and starts a new one. Both are framing errors, and the cut event is discarded.
+- Between events, an sof starts an event and a recognised header a packet. A valid word that is neither is a framing error
+  (such as word 288 of a long event) and sends the ingest to hunting.
+
+A complete event whose sof came less than 324 cycles after the sof of the previous complete event is discarded as a framing
+error, because the tiles could not take it.
+
+A discarded event is never processed and sends nothing. The tiles change their write buffer only when an event is
+complete, so a cut event's words are overwritten by the next one. Each event's trailer word carries its event number: the
+number of 324-cycle slots from the first sof after reset to the event's sof, rounded to the nearest slot, modulo 256,
+which is floor((t_sof - t_first + 162) / 324) mod 256 with t in cycles. The first sof after reset counts even when its
+event is later discarded. A
+receiver that counts trailers can therefore see that an event was lost. The block never hangs, and the next sof starts a
+clean event.
+
+Output stream
+-------------
+
+For each processed event the merger sends its superclusters in calibrated-ET order, then one trailer word with
+``sc_last``, in consecutive cycles. An event without superclusters sends the trailer alone. Readback words
+(``sc_readback`` = 1) go out only in cycles without a supercluster or trailer word, one a cycle, in the order of their
+requests. Word formats are in the interface specification.
+
+Pipeline and cycle budget
+-------------------------
+
+Cycles are counted from the event's last tower word at the top's ports. The tile processes one event at a time while its
+tower store takes the next one, so every tile stage must end within 324 cycles of the tile's start. All four tiles start in
+the same cycle and run in lockstep, because their control has no data-dependent timing apart from the sweep count, which they
+share.
+
+=========================================== ======================= ============ ============
+Stage                                       Cycles                  R = 6        R = 2
+=========================================== ======================= ============ ============
+ingest, reorder, last store write            4                       0 to 4       0 to 4
+ET halo round                               4                       4 to 8       4 to 8
+seed finding, one row a cycle               36 + 6                  8 to 50      8 to 50
+seed-label round                            4                       50 to 54     50 to 54
+sweeps, n of at most 8                      n (36/R + 4)            54 to 134    54 to 230
+accumulation, one row a cycle               36 + 6                  134 to 176   230 to 272
+partial return                              16 + 4                  176 to 196   272 to 292
+clusters to the merger                      16 + 2                  196 to 214   292 to 310
+merger rounds, at most 12                   12 x 10                 214 to 334   310 to 430
+calibration, sort, output                   40                      334 to 374   430 to 470
+=========================================== ======================= ============ ============
+
+The tile is busy for at most 306 cycles at R = 2 (4 + 46 + 4 + 176 + 42 + 20 + 18, counted from its start at cycle 4), and
+the merger for at most 176 (collection overlaps the tiles' send). Both fit the 324-cycle period. The last supercluster of an
+event leaves at most 470 cycles after its last tower word at R = 2, and 374 at R = 6, against the limit of 648. These are
+upper bounds: each row gives the longest the stage may take, and the RTL is held to them by the bench, which measures the
+latency of every event.
+
+The bench reports two figures from its workload run:
+
+- ``event_interval_cycles``: the mean spacing of the trailer words of N events sent 324 cycles apart, (t_N - t_1) / (N - 1),
+  rounded up. The first and last events of the workload are equal, so that their latencies cancel. Every event must come
+  out.
+- ``latency_cycles``: the largest number of cycles from an event's last tower word to its trailer word.
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low at every level. At the top it passes two flops, then a registered fan-out to each
+partition's ``rst_n`` and to the top's own logic, and every partition registers it once more. All logic therefore leaves
+reset in the same cycle, four cycles after ``rst_n`` rises at the port. Every control register has a synchronous reset,
+so one cycle of ``rst_n`` low (the minimum reset length) clears every pipeline. Data registers are not reset, because a
+valid bit guards each of them. The SRAMs keep their contents, and the tower buffers are marked empty.
+
+A reset clears the thresholds and the window table to their reset values, the sticky flags, the readback queue, the
+table request FIFO and every event in flight, whose output is lost. An event word before ``sb_ready`` rises is ignored,
+and the first word accepted is the one in the cycle in which ``sb_ready`` is first high. After reset the ingest hunts, so
+an event already in progress on the link is discarded and packets are still decoded.
+
+Clocking
+--------
+
+There is one clock, ``clk``, with no asynchronous domain. Modes are ``func`` (0.693 ns, which also covers capture) and
+``shift`` (scan shift at 10 ns).
+
+The root is at ``clk`` in the middle of the south edge. The trunk runs north in the central channel, tapping the top's own
+registers and the merger near the root and reaching the four tile clock pins at the centre of the block on
+mirror-symmetric branches. Budgets at SS:
+
+- each partition's own insertion from its clock pin is 150 to 250 ps, with its sinks within 25 ps of its mean;
+- the top places every partition's mean arrival, and its own registers, within 25 ps of one target of about 450 ps;
+- so at most 100 ps lies between any two port registers, leaving 20 ps of the 120 ps limit for OCV. Insertion is at most
+  650 ps to every flop and SRAM clock pin, and skew at most 60 ps within a partition.
+
+The tile's SRAM clock pins hang on the register tree, not on a separate macro tree. Clock gates (``clock_gate``, an
+ASAP7 ICG cell with its test enable on ``scan_en``) gate the tile's label array and the merger's tables where they idle.
+Hold across levels is closed at FF with OCV by latency balancing first and hold buffers second, under 7% of cell area at
+each level.
+
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+Every partition port is registered next to the pin, inputs and outputs alike, except the clock, reset fan-in and scan.
+One set of budgets holds for all four tiles and for the merger, in ``func``:
+
+======================================= =========== =========== ==========================================
+Port class                              max (ns)    min (ns)    Meaning
+======================================= =========== =========== ==========================================
+every data input                        0.400       0.030       arrival after the partition's mean clock
+every data output                       0.400       0.000       required before the next edge, outside
+``rst_n`` input                         0.400       0.030       as a data input
+``scan_en``, ``scan_in`` (shift)        3.0         0.0         test controller, 10 ns period
+======================================= =========== =========== ==========================================
+
+An output budget of 0.400 ns leaves the partition 0.293 ns minus the uncertainty from its clock to the pin, and the same
+holds for an input to its first register. Between two partitions the top's wire gets what remains of the period, about
+80 ps, which the channel of 12 um or a tile-to-merger feed on M7 meets with one buffer. Flat timing across both levels
+with extracted parasitics holds these budgets.
+
+Floorplan
+---------
+
+The outline is rectangular. The link layer abuts the south edge, so every tower, supercluster and sideband pin, ``clk`` and
+the scan ports sit there, in the link layer's lane order (west to east): tower lanes (``tower_data[0]`` first),
+supercluster lanes, sideband, ``clk``, with scan ports at both ends, each chain's pins at the end nearer its partition.
+
+::
+
+   +---------------------+--+---------------------+
+   | u_tile_2 (MX)       |  | u_tile_3 (R180)     |  phi 36..71
+   +---------------------+  +---------------------+  <- 12 um channel
+   | u_tile_0 (R0)       |  | u_tile_1 (MY)       |  phi 0..35
+   +---------------------+--+---------------------+
+   | top: ingest, config,   | u_merger            |
+   | output stage           |                     |
+   +------------------------+---------------------+
+
+Placement matches the local coordinates: u_tile_0 R0, u_tile_1 MY, u_tile_2 MX, u_tile_3 R180. Every exchange pin
+(column 15, rows 0 and 35, both corners) and the tile's clock pin sit on the tile's own north and east edges, which face the
+centre of the 2 x 2 block. Row 0 lies at the far side of the quadrant, so the tile carries its row-0 and wrap-corner labels
+to those pins through its own registers. Partitions start at 62% utilization (the merger, which is bound by wiring, at 56%),
+and the plain channels between partitions are at most 12 um wide. The partition sizes, recomputed from synthesis, and the
+die size are in doc/integration.rst.
+
+Routing and power
+~~~~~~~~~~~~~~~~~
+
+Partitions route on M1 to M6 with their supply pins on M6. The top routes signals on M1 to M7. M7 (vertical) may cross
+partitions, while horizontal top wires run only in channels and the top's own region. The top's M8 and M9 mesh covers the
+die and joins the partitions' M6 pins through M7. The sources are the chip's bump pads over the block, 16 um pads on a
+50 um pitch for each rail, interleaved. The 3% static IR-drop limit is shared as 2.0% at the top and 1.0% in each
+partition, at 3 mW for each tower-store SRAM and 2 mW for the calibration SRAM.
+
+Scan
+----
+
+Every flop is a scan flop. Flops are swapped after the floorplan and stitched by location after global placement at every
+level, in chains of at most 400 flops that never cross a partition boundary. Each partition's chains end at its own
+``scan_in`` and ``scan_out`` ports, which the top wires to its own ports. A tile has 40 chains, the merger 16 and the top's
+own logic 16, so the top has 192 of each.
+
+``scan_en`` is held at 0 by case analysis in ``func``. In ``shift`` it is left free and timed from its 3.0 ns input delay at
+10 ns, so its buffer tree has setup and hold checks to every scan flop and clock gate. The test controller must leave at
+least one 10 ns period between a change of ``scan_en`` and the next capture edge. ``scan_out`` is live in ``func`` and
+meets the 350 ps sideband budget there, so each chain ends at a flop next to its port.
