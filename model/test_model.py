@@ -1,0 +1,252 @@
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import supercluster_model as model
+
+UNITY = [0x1000 << 16] * 256
+
+
+def blank():
+    return [[0] * 32 for _ in range(72)]
+
+
+def config(seed=4, neighbour=1, window=None, calibration=None):
+    return model.Config(seed, neighbour, list(window or [0x21] * 64), list(calibration or UNITY))
+
+
+def sc_word(calibrated, raw, eta, phi, size):
+    return calibrated | raw << 22 | eta << 44 | phi << 49 | size << 56
+
+
+def trailer(number, sent, sweeps, flags=0):
+    return number | sent << 8 | flags << 12 | sweeps << 16
+
+
+def seeds(result):
+    return sorted(position for tile in result.tiles for position in tile.seed_positions)
+
+
+# FLAT REFERENCE
+def flat_labels(towers, seed_threshold, neighbour_threshold, sweeps):
+    # Global Jacobi on the whole barrel with the phi wrap, used to cross-check the tiles and their halos.
+    et = [[towers[phi][eta] & 0x3FF for eta in range(32)] for phi in range(72)]
+    labels = [[0] * 32 for _ in range(72)]
+    order = {}
+    for phi in range(72):
+        for eta in range(32):
+            tile, column, row = model.to_local(eta, phi)
+            order[(tile, row, column)] = (eta, phi)
+    for tile in range(4):
+        index = 0
+        for row in range(36):
+            for column in range(16):
+                eta, phi = order[(tile, row, column)]
+                value = et[phi][eta]
+                if value == 0 or value < seed_threshold:
+                    continue
+                own = 32 * phi + eta
+                peak = True
+                for dp in (-1, 0, 1):
+                    for de in (-1, 0, 1):
+                        if (dp or de) and 0 <= eta + de < 32:
+                            other_phi = (phi + dp) % 72
+                            other = et[other_phi][eta + de]
+                            if value < other or (value == other and own < 32 * other_phi + eta + de):
+                                peak = False
+                if peak and index < 16:
+                    labels[phi][eta] = value << 6 | tile << 4 | index
+                if peak:
+                    index += 1
+    for _ in range(sweeps):
+        new = [row[:] for row in labels]
+        for phi in range(72):
+            for eta in range(32):
+                if et[phi][eta] >= neighbour_threshold:
+                    new[phi][eta] = max(labels[(phi + dp) % 72][eta + de]
+                                        for dp in (-1, 0, 1) for de in (-1, 0, 1) if 0 <= eta + de < 32)
+        labels = new
+    return labels
+
+
+def tile_labels_global(result):
+    labels = [[0] * 32 for _ in range(72)]
+    for tile in range(4):
+        for row in range(36):
+            for column in range(16):
+                eta, phi = model.to_global(tile, column, row)
+                labels[phi][eta] = result.labels[tile][row][column]
+    return labels
+
+
+# CHECKS
+def test_single_tower():
+    towers = blank()
+    towers[10][5] = 0x3F << 10 | 100
+    words, last = model.run_event(towers, config(), 7)
+    assert words == [sc_word(100, 100, 5, 10, 1)], [hex(w) for w in words]
+    assert last == trailer(7, 1, 1), hex(last)
+
+    calibration = list(UNITY)
+    calibration[model.calibration_address(100, 20)] = 0x2000 << 16 | (-5 & 0xFFFF)
+    towers = blank()
+    towers[50][20] = 100
+    words, last = model.run_event(towers, config(calibration=calibration), 255)
+    assert model.calibration_address(100, 20) == 4 << 4 | 4
+    assert words == [sc_word(195, 100, 20, 50, 1)], [hex(w) for w in words]
+    assert last == trailer(255, 1, 1)
+
+
+def test_plateau_across_tile_edge():
+    towers = blank()
+    towers[20][15] = 50
+    towers[20][16] = 50
+    result = model.process_event(towers, 4, 1, [0x21] * 64)
+    assert seeds(result) == [(16, 20)]
+    assert [tile.seeds_found for tile in result.tiles] == [0, 1, 0, 0]
+    assert result.tiles[0].partials_sent == 1
+    words, last = model.output_words(result, UNITY, 0)
+    assert words == [sc_word(100, 100, 16, 20, 1)] and last == trailer(0, 1, 2)
+
+    towers = blank()
+    towers[35][4] = 77
+    towers[36][4] = 77
+    towers[35][5] = 77
+    towers[36][5] = 77
+    result = model.process_event(towers, 4, 1, [0x21] * 64)
+    assert seeds(result) == [(5, 36)]
+
+
+def test_cluster_across_phi_wrap():
+    towers = blank()
+    towers[0][8] = 200
+    towers[71][8] = 80
+    towers[71][7] = 60
+    towers[1][9] = 50
+    result = model.process_event(towers, 4, 1, [0x21] * 64)
+    assert seeds(result) == [(8, 0)]
+    assert result.tiles[2].partials_sent == 1
+    words, _ = model.output_words(result, UNITY, 0)
+    assert words == [sc_word(390, 390, 8, 0, 1)]
+
+    towers = blank()
+    towers[71][20] = 90
+    towers[0][20] = 90
+    assert seeds(model.process_event(towers, 4, 1, [0x21] * 64)) == [(20, 71)]
+
+    # merger phi distance across the wrap: phi 1 and phi 70 are 3 apart
+    towers = blank()
+    towers[1][5] = 300
+    towers[70][5] = 100
+    window = [0x21] * 64
+    assert model.window_address(300, 5) == 5 << 3 | 5
+    window[45] = 0x30
+    words, last = model.run_event(towers, config(window=window))
+    assert words == [sc_word(400, 400, 5, 1, 2)] and last == trailer(0, 1, 1)
+    window[45] = 0x2F
+    words, _ = model.run_event(towers, config(window=window))
+    assert len(words) == 2
+
+
+def test_seed_tie_order():
+    towers = blank()
+    for phi in (19, 20, 21):
+        for eta in (9, 10, 11):
+            towers[phi][eta] = 60
+    result = model.process_event(towers, 4, 1, [0x21] * 64)
+    assert seeds(result) == [(11, 21)]
+
+    # equal seeds in one tile: the larger index wins the bridge and then the other seed
+    towers = blank()
+    towers[10][3] = 100
+    towers[10][7] = 100
+    for eta in (4, 5, 6):
+        towers[10][eta] = 20
+    result = model.process_event(towers, 4, 1, [0x21] * 64)
+    assert result.tiles[0].seeds_kept == 2
+    assert [(c.index, c.et, c.eta) for c in result.clusters] == [(1, 260, 7)]
+    assert result.sweeps == 5
+
+
+def test_sweep_stop_rule():
+    def chain(length):
+        towers = blank()
+        towers[10][3] = 500
+        for k in range(1, length + 1):
+            towers[10][3 + k] = 400 - 10 * k
+        return model.process_event(towers, 10, 3, [0x21] * 64)
+
+    single = chain(0)
+    assert single.sweeps == 1 and not single.sweep_limit
+    seven = chain(7)
+    assert seven.sweeps == 8 and not seven.sweep_limit
+    assert seven.clusters[0].et == 500 + sum(400 - 10 * k for k in range(1, 8))
+    eight = chain(8)
+    assert eight.sweeps == 8 and eight.sweep_limit
+    twelve = chain(12)
+    assert twelve.sweep_limit and twelve.clusters[0].et == 500 + sum(400 - 10 * k for k in range(1, 9))
+    assert (twelve.trailer(3, 1) >> 15) & 1 and (twelve.trailer(3, 1) >> 16) == 8
+
+    rng = random.Random(5)
+    for _ in range(4):
+        towers = [[rng.choice((0, 0, 0, 1, 2, rng.randrange(1024))) for _ in range(32)] for _ in range(72)]
+        result = model.process_event(towers, 30, 2, [0x21] * 64)
+        assert tile_labels_global(result) == flat_labels(towers, 30, 2, result.sweeps)
+        if not result.sweep_limit:
+            assert flat_labels(towers, 30, 2, result.sweeps) == flat_labels(towers, 30, 2, result.sweeps + 1)
+
+
+def test_equal_indices_from_two_neighbours():
+    towers = blank()
+    towers[71][5] = 500
+    towers[0][5] = 40
+    towers[5][16] = 450
+    towers[5][15] = 30
+    result = model.process_event(towers, 4, 1, [0x21] * 64)
+    assert [tile.seeds_kept for tile in result.tiles] == [0, 1, 1, 0]
+    assert result.tiles[0].partials_sent == 2
+    words, last = model.output_words(result, UNITY, 9)
+    assert words == [sc_word(540, 540, 5, 71, 1), sc_word(480, 480, 16, 5, 1)], [hex(w) for w in words]
+    assert last == trailer(9, 2, 2)
+
+
+def test_stream_framing():
+    towers = blank()
+    towers[3][3] = 90
+    words = model.towers_to_words(towers)
+    stimulus = []
+    cycle = 0
+    for base in range(0, 256, 32):
+        stimulus.append(("W", cycle, 0, model.header_word(model.OPCODE_WRITE, model.TARGET_CALIBRATION, base, 32)))
+        stimulus += [("W", cycle + 1 + k, 0, 0x1000 << 16) for k in range(32)]
+        cycle += 33
+    for sof in (300, 624, 924, 1290):
+        stimulus += [("W", sof + w, int(w == 0), words[w]) for w in range(288)]
+    stimulus.append(("E", 2300))
+    lines, stream = model.run_stream(stimulus)
+    expected_word = "S %016x" % sc_word(90, 90, 3, 3, 1)
+    assert lines == [expected_word, "T %016x 587" % trailer(0, 1, 1), expected_word,
+                     "T %016x 911" % trailer(1, 1, 1), expected_word, "T %016x 1577" % trailer(3, 1, 1), "F 01"], lines
+
+
+TESTS = [test_single_tower, test_plateau_across_tile_edge, test_cluster_across_phi_wrap, test_seed_tie_order,
+         test_sweep_stop_rule, test_equal_indices_from_two_neighbours, test_stream_framing]
+
+
+def main():
+    failed = 0
+    for test in TESTS:
+        try:
+            test()
+            print("PASS %s" % test.__name__)
+        except AssertionError as error:
+            failed += 1
+            print("FAIL %s: %s" % (test.__name__, error))
+    print("%d passed, %d failed" % (len(TESTS) - failed, failed))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
