@@ -24,7 +24,6 @@ Port                             Dir   Width   Function
 ``sb_framing_error``             out   1       sticky: framing error
 ``sb_packet_error``              out   1       sticky: packet error
 ``sb_seed_overflow``             out   1       sticky: some tile found more than 16 seeds
-``sb_partial_overflow``          out   1       sticky: some tile could not hold a partial
 ``sb_sc_overflow``               out   1       sticky: some event had more than 12 superclusters
 ``sb_sweep_limit``               out   1       sticky: some event did not converge in 8 sweeps
 ``scan_en``                      in    1       scan enable (0 in ``func``)
@@ -61,10 +60,9 @@ Bits       Field
 11:8       superclusters sent (0 to 12)
 12         supercluster overflow
 13         seed overflow (any tile)
-14         partial overflow (any tile)
 15         sweep limit
 19:16      sweeps run (1 to 8)
-63:20      zero
+63:20      zero, and bit 14
 ========== ============================================
 
 Readback word (``sc_valid`` = 1, ``sc_last`` = 0, ``sc_readback`` = 1):
@@ -106,7 +104,7 @@ Control registers (target 0)
 Address  Name         Access   Reset        Bits
 ======== ============ ======== ============ ========================================================
 0        thresholds   rw       0x0001_0004  9:0 seed threshold, 25:16 neighbour threshold, others 0
-1        status       r, w1c   0            0 framing, 1 packet, 2 seed overflow, 3 partial overflow,
+1        status       r, w1c   0            0 framing, 1 packet, 2 seed overflow,
                                             4 supercluster overflow, 5 sweep limit
 2        identity     r        0x5CB0_01RR  31:16 ``5CB0``, 15:8 revision 1, 7:0 R
 3        events       r        0            complete events accepted since reset, modulo 2^32
@@ -178,7 +176,7 @@ Port                           Dir   Width   Function
 ``cluster_phi``                out   7       seed phi, global
 ``cluster_done``               out   1       pulse: the tile's clusters for the event are sent
 ``cluster_event``              out   8       event number, with ``cluster_done``
-``cluster_flags``              out   3       0 seed overflow, 1 partial overflow, 2 sweep limit, with ``cluster_done``
+``cluster_flags``              out   2       0 seed overflow, 1 sweep limit, with ``cluster_done``
 ``cluster_sweeps``             out   4       sweeps run, with ``cluster_done``
 ``scan_en``                    in    1
 ``scan_in``                    in    40
@@ -192,7 +190,7 @@ the tiles can take it (at least 324 cycles after the last start).
 
 On the exchange links an ET round carries ET[9:0] in each 16-bit word (upper bits zero), a label round carries labels,
 and a partial record carries {index[3:0], sum[21:0]} in bits 25:0. A tile sends one ET round, one seed-label round and one
-label round after each sweep, then its partial records, one a cycle on the link to the owning tile. All tiles send in the
+label round after each sweep, then its partial records, at most 16 on each link, one a cycle. All tiles send in the
 same cycles. Labels reach the neighbour's input registers at most 4 cycles after the sweep that made them ends.
 
 Records leave with ``cluster_valid`` in index order, for present clusters only (non-zero sum), and ``cluster_done``
@@ -212,7 +210,7 @@ Port                           Dir   Width   Function
 ``cluster_phi``                in    28      7 bits a tile
 ``cluster_done``               in    4       bit t: tile t is done
 ``cluster_event``              in    8       tile 0's event number
-``cluster_flags``              in    12      3 bits a tile
+``cluster_flags``              in    8       2 bits a tile
 ``cluster_sweeps``             in    4       tile 0's sweep count
 ``cfg_req_valid``              in    1       a table request this cycle
 ``cfg_req_write``              in    1       1 write, 0 read

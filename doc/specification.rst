@@ -101,15 +101,16 @@ of sweeps, and the labels after the last one, are the model's.
 Accumulator, partial slots and overflow
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each tile has 16 own slots, one per own seed index, and 16 partial slots for labels of other tiles. A tower whose label
-belongs to the tile adds its ET to own slot i, where i is the label's seed index. A tower whose label belongs to another
-tile T goes to partial slot i of the same index. The first such tower in scan order binds partial slot i to tile T for
-the event. A later tower with index i from a third tile cannot be held: its ET is dropped and the partial overflow flag is
-set for the event.
+Each tile has 16 own slots, one per own seed index, and 48 partial slots, one for each seed of each of its three
+neighbours. A tower whose label belongs to the tile adds its ET to own slot i, where i is the label's seed index. A tower
+whose label belongs to another tile T adds its ET to partial slot {T xor t, i}. Every label of the barrel therefore has a
+slot in every tile, and no tower's ET can be dropped. We first had 16 partial slots keyed by seed index alone, but the
+reference model showed that two neighbours' clusters with the same index met in one tile in 2 of 12 events of a realistic
+workload, so a partial overflow would have been routine.
 
-After the pass each bound partial slot is sent to its owning tile over the exchange link to that tile, and the owner adds
-it to its own slot i. Every tile then sends at most 16 complete clusters. Sums are 22 bits wide, which holds the whole
-barrel at full scale (2304 x 1023), so no sum can overflow.
+After the pass each partial slot with a non-zero sum is sent to its owning tile over the exchange link to that tile, one
+record a cycle on each link, and the owner adds it to its own slot i. Every tile then sends at most 16 complete clusters.
+Sums are 22 bits wide, which holds the whole barrel at full scale (2304 x 1023), so no sum can overflow.
 
 More than 16 seeds in a tile set the seed overflow flag for the event. The extra seeds are counted as not kept, their
 towers start at label zero, and growth runs on the kept seeds.

@@ -1,0 +1,114 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and a second reading of
+the plan against the requirements followed. Every finding below has a failing case, a fix in the specification or the
+design (or the reason for none) and the testbench run or implementation run that covers it. Bench runs are the ``+case=``
+runs of the top testbench (tb/README.rst). Severity is critical, major, minor, or none where the case was not a fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 30 30 28
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - 1
+     - critical
+     - A reset released during an event leaves the rest of the event to be decoded as packet headers, which can write
+       thresholds or tables. Word 288 of an over-long event does the same.
+     - After reset and after every framing error the ingest hunts for an sof and discards other words. Headers carry a
+       32-bit signature, zero fields and even parity. A word after word 287 that is not a header is a framing error.
+     - Bench runs ``framing`` (reset released mid-event, 289-word event, short event, sof inside an event) and
+       ``config`` (no change seen at readback).
+   * - 2
+     - major
+     - No label exchange before sweep 1: a seed on a tile corner whose live neighbours lie only across the edge stops
+       growing after one sweep and loses most of its ET.
+     - One exchange round of seed labels after seed finding, with the halo cleared first and the change flag set.
+     - Bench run ``edges`` (seeds at each tile edge, the centre corner and across the phi wrap), against the model.
+   * - 3
+     - major
+     - Accumulator slots shared by own seeds and partials: 16 legal seeds plus one neighbour's label drop a cluster without
+       a flag.
+     - 16 own slots and 48 separate partial slots, one for each seed of each neighbour, so every label has a slot. The
+       partials are returned to the owning tile over the exchange links.
+     - Bench run ``busy`` (16 seeds in a tile with clusters across its edges, and index-0 clusters of two neighbours
+       meeting in one tile).
+   * - 4
+     - major
+     - An sof inside an event switches the write buffer, and the earlier event's rows are overwritten before its
+       accumulation reads them.
+     - The write buffer changes only when an event is complete. A cut event is never processed.
+     - Bench run ``framing`` (sof inside an event while the previous event is still in the tiles).
+   * - 5
+     - major
+     - A one-entry wait slot for the calibration SRAM drops table writes that meet the calibration reads.
+     - A 32-entry request FIFO, at least the longest packet (32 items), with calibration reads first. Which event sees a
+       write made while events flow is stated in the specification.
+     - Bench run ``calibration`` (table writes between busy events, then readback).
+   * - 6
+     - major
+     - Skew budgets add to 140 ps and leave nothing for OCV.
+     - Sinks within 25 ps of their partition's mean, and the means within 25 ps of one target, so at most 100 ps.
+     - Flat skew at every partition port register on the routed design (not run yet: the design has not been routed).
+   * - 7
+     - major
+     - Tile area under-estimated: about 12,300 scan flops per tile leave too little area for the logic.
+     - Tile and die size recomputed from the first synthesis.
+     - Placed utilization per partition from the floorplan check (runs/).
+   * - 8
+     - minor
+     - R of 5, 7 or 8 does not divide 36 and breaks the rotating array's Jacobi update.
+     - R is one of 2, 3, 4, 6 and 9.
+     - The package constant and every bench run at the chosen R.
+   * - 9
+     - minor
+     - Phi-wrap pins do not face the centre: row 0 of tile 0 and row 0 of tile 2 are 246 um apart.
+     - Every exchange pin sits on the tile's inner edges, and the tile carries row 0 and the wrap corners to them through
+       its own registers.
+     - Pin-side check of the floorplan check; the exchange latency of the specification in every bench run.
+   * - 10
+     - none
+     - The locked partition limits carry no port or latency budgets.
+     - None needed: each partition's budgets are the specification's, in its own constraints.
+     - Partition timing in its own constraints; flat timing at both corners (not run yet).
+   * - 11
+     - none
+     - The top's IR check would see no partition current.
+     - None needed: the top's power takes each hardened block's own power.
+     - The top's IR report (not run yet: the top has not been routed).
+   * - 12
+     - none
+     - Scan enable timed at speed die-wide by the functional port budget.
+     - Held by case analysis at 0 in ``func``. See also case 16.
+     - Timing in both modes at every level.
+   * - 13
+     - major
+     - A configuration write between events N and N+1 changes the thresholds or window table of event N, still in the
+       pipeline, and window writes for N+2 reach N+1 before it reads the table.
+     - Each tile keeps thresholds for each of its tower buffers, taken when that buffer's event is complete. The merger
+       writes a pending window table and copies it into one of four event copies at each event's completion; rounds read
+       their event's copy.
+     - Bench runs ``config`` and ``workload`` (threshold and window changes between events while earlier events are in
+       flight).
+   * - 14
+     - major
+     - Packets sent after reset and before the first event are discarded, so the first events run with reset thresholds
+       and an unloaded calibration table.
+     - While hunting, the ingest still decodes recognised headers and discards only other words.
+     - Bench run ``config`` (full table load between reset and the first sof).
+   * - 15
+     - major
+     - An aborted event sends nothing, so a receiver that counts trailers assigns later results to the wrong crossing.
+     - Each trailer carries an event number from a 324-cycle slot counter started at the first sof after reset.
+     - Bench run ``framing`` (the trailers' event numbers skip the lost events).
+   * - 16
+     - major
+     - Case analysis removes every timing check on the scan enable tree, so a late scan enable change can leave some flops
+       in shift at capture.
+     - In ``shift`` the scan enable is left free and timed from its 3.0 ns input delay at 10 ns. The test controller
+       leaves one 10 ns period between a scan enable change and a capture edge.
+     - Shift-mode timing at every level (``signoff run --early`` in CI; the routed run is not done yet).
