@@ -32,8 +32,8 @@ Port                             Dir   Width   Function
 ================================ ===== ======= =================================================================
 
 ``sc_last`` and ``sc_readback`` are never high together, and neither is high without ``sc_valid``. The sticky flags rise in the
-cycle after the trailer word (for event flags) or the word (for ingest flags) that sets them, and stay high until reset or
-a status write clears them. The flags of one event are also in its trailer word.
+cycle after the trailer word that sets them (event flags), or three cycles after the word at the pins that sets them
+(ingest flags), and stay high until reset or a status write clears them. The flags of one event are also in its trailer word.
 
 Output words
 ~~~~~~~~~~~~
@@ -111,8 +111,8 @@ Address  Name         Access   Reset        Bits
 ======== ============ ======== ============ ========================================================
 
 A write to a read-only register is ignored without a flag. A threshold write is seen from the next event whose sof follows
-it. A status write clears the bits written as one in the cycle after its payload word, and a flag set in that same cycle
-stays set.
+it. A status write clears the bits written as one three cycles after its payload word at the pins, and a flag set in that
+same cycle stays set.
 
 Window table (target 1)
 ~~~~~~~~~~~~~~~~~~~~~~~

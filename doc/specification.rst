@@ -156,9 +156,8 @@ one 32-bit item a word in bits 31 to 0 (bits 127 to 32 are ignored). A header is
 The header then gives opcode (bits 95 to 92), target (91 to 88), address (79 to 64) and count (63 to 48). A write carries
 count payload words, written at address, address + 1 and on. A read has no payload and queues count readback words. A
 header that is recognised but whose opcode is neither write (1) nor read (2), whose target is not 0, 1 or 2, whose count is
-0 or more than 32, or whose address range leaves the target's table, sets the packet error flag. The payload words of such
-a packet are skipped, up to count words. A read packet that finds the readback queue full (4 packets) is dropped with the
-packet error flag.
+0 or more than 32, or whose address range leaves the target's table, sets the packet error flag, and its payload words are skipped. The readback queue holds 4 read packets, the one being served
+included, and a read packet that finds it full is dropped with the packet error flag.
 
 A 32-word packet of one item a word keeps the rate of table requests at one a cycle, so the merger's table request FIFO
 (32 entries, at least the longest packet) never overflows; the calibration reads of an event take the SRAM port for at
@@ -202,8 +201,12 @@ The ingest has three states: hunting, in an event, and between events.
 - Between events, an sof starts an event and a recognised header a packet. A valid word that is neither is a framing error
   (such as word 288 of a long event) and sends the ingest to hunting.
 
-A complete event whose sof came less than 324 cycles after the sof of the previous complete event is discarded as a framing
-error, because the tiles could not take it.
+A complete event whose sof came less than 324 cycles after the sof of the previous accepted event is discarded as a
+framing error, because the tiles could not take it.
+
+Payload words of a packet need not arrive in consecutive cycles. An sof ends a packet early and keeps the items already
+written, without a flag, since the sof itself is legal. The payload of a header that sets the packet error flag is skipped for count words,
+even above 32, unless an sof comes first.
 
 A discarded event is never processed and sends nothing. The tiles change their write buffer only when an event is
 complete, so a cut event's words are overwritten by the next one. Each event's trailer word carries its event number: the
@@ -261,8 +264,10 @@ Reset
 -----
 
 ``rst_n`` is synchronous and active low at every level. At the top it passes two flops, then a registered fan-out to each
-partition's ``rst_n`` and to the top's own logic, and every partition registers it once more. All logic therefore leaves
-reset in the same cycle, four cycles after ``rst_n`` rises at the port. Every control register has a synchronous reset,
+partition's ``rst_n`` and to the top's own logic, and every partition registers it once more. All logic therefore enters
+reset four cycles after ``rst_n`` falls at the port and leaves it in the same cycle, four cycles after ``rst_n`` rises.
+Words in the four cycles after ``rst_n`` falls still reach the ingest, but what they start is cleared by the reset
+(a calibration-table write among them can still complete). Every control register has a synchronous reset,
 so one cycle of ``rst_n`` low (the minimum reset length) clears every pipeline. Data registers are not reset, because a
 valid bit guards each of them. The SRAMs keep their contents, and the tower buffers are marked empty.
 

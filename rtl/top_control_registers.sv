@@ -1,0 +1,71 @@
+// Thresholds, sticky status, identity and event count (target 0).
+module top_control_registers
+  import supercluster_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        control_write,
+  input  logic [1:0]  write_address,
+  input  logic [31:0] write_data,
+  input  logic        framing_error,
+  input  logic        packet_error,
+  input  logic [3:0]  event_flags,      // seed, partial, supercluster overflow, sweep limit
+  input  logic        event_complete,
+  input  logic [1:0]  read_address,
+
+  output logic [9:0]  seed_threshold,
+  output logic [9:0]  neighbour_threshold,
+  output logic [5:0]  status,
+  output logic [31:0] read_data
+);
+
+  localparam logic [31:0] IDENTITY_WORD = {IDENTITY, REVISION, 8'(SWEEP_ROWS)};
+
+  logic [5:0]  status_clear;
+  logic [5:0]  status_set;
+  logic [31:0] events;
+
+  // THRESHOLDS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      seed_threshold <= SEED_THRESHOLD_RESET;
+      neighbour_threshold <= NEIGHBOUR_THRESHOLD_RESET;
+    end else if (control_write && write_address == 2'd0) begin
+      seed_threshold <= write_data[9:0];
+      neighbour_threshold <= write_data[25:16];
+    end
+  end
+
+  // STATUS
+  // A flag raised in the cycle of a clear stays set.
+  assign status_clear = (control_write && write_address == 2'd1) ? write_data[5:0] : 6'd0;
+  assign status_set = {event_flags, packet_error, framing_error};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      status <= '0;
+    end else begin
+      status <= (status & ~status_clear) | status_set;
+    end
+  end
+
+  // EVENT COUNT
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      events <= '0;
+    end else if (event_complete) begin
+      events <= events + 32'd1;
+    end
+  end
+
+  // READ PORT
+  always_comb begin
+    case (read_address)
+      2'd0: read_data = {6'd0, neighbour_threshold, 6'd0, seed_threshold};
+      2'd1: read_data = {26'd0, status};
+      2'd2: read_data = IDENTITY_WORD;
+      default: read_data = events;
+    endcase
+  end
+
+endmodule
