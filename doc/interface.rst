@@ -27,8 +27,8 @@ Port                             Dir   Width   Function
 ``sb_sc_overflow``               out   1       sticky: some event had more than 12 superclusters
 ``sb_sweep_limit``               out   1       sticky: some event did not converge in 8 sweeps
 ``scan_en``                      in    1       scan enable (0 in ``func``)
-``scan_in``                      in    192     scan chain inputs
-``scan_out``                     out   192     scan chain outputs
+``scan_in``                      in    268     scan chain inputs
+``scan_out``                     out   268     scan chain outputs
 ================================ ===== ======= =================================================================
 
 ``sc_last`` and ``sc_readback`` are never high together, and neither is high without ``sc_valid``. The sticky flags rise in the
@@ -47,8 +47,8 @@ Bits       Field
 43:22      raw ET, the sum of the absorbed clusters
 48:44      seed eta (global, 0 to 31)
 55:49      seed phi (global, 0 to 71)
-61:56      clusters absorbed (1 to 64)
-63:62      zero
+62:56      clusters absorbed (1 to 64)
+63         zero
 ========== ============================================
 
 Trailer word (``sc_valid`` = 1, ``sc_last`` = 1, ``sc_readback`` = 0):
@@ -179,8 +179,8 @@ Port                           Dir   Width   Function
 ``cluster_flags``              out   2       0 seed overflow, 1 sweep limit, with ``cluster_done``
 ``cluster_sweeps``             out   4       sweeps run, with ``cluster_done``
 ``scan_en``                    in    1
-``scan_in``                    in    40
-``scan_out``                   out   40
+``scan_in``                    in    56
+``scan_out``                   out   56
 ============================== ===== ======= ===================================================================
 
 The top drives ``feed_*`` of a tile with towers already in local order. A word may be written more than once; the last
@@ -225,8 +225,8 @@ Port                           Dir   Width   Function
 ``out_last``                   out   1       the trailer
 ``out_data``                   out   64      word as at the top's ``sc_data``
 ``scan_en``                    in    1
-``scan_in``                    in    16
-``scan_out``                   out   16
+``scan_in``                    in    36
+``scan_out``                   out   36
 ============================== ===== ======= ===================================================================
 
 The merger starts an event when all four ``cluster_done`` bits have been seen. It sends one read response for each read

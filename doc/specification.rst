@@ -355,8 +355,9 @@ Scan
 
 Every flop is a scan flop. Flops are swapped after the floorplan and stitched by location after global placement at every
 level, in chains of at most 400 flops that never cross a partition boundary. Each partition's chains end at its own
-``scan_in`` and ``scan_out`` ports, which the top wires to its own ports. A tile has 40 chains, the merger 16 and the top's
-own logic 16, so the top has 192 of each.
+``scan_in`` and ``scan_out`` ports, which the top wires to its own ports. The first synthesis gave about 20,000 flops in a
+tile, 11,800 in the merger and 1,400 in the top's own logic, so a tile has 56 chains, the merger 36 and the top's own
+logic 8, and the top has 268 of each.
 
 ``scan_en`` is held at 0 by case analysis in ``func``. In ``shift`` it is left free and timed from its 3.0 ns input delay at
 10 ns, so its buffer tree has setup and hold checks to every scan flop and clock gate. The test controller must leave at

@@ -15,7 +15,6 @@ module supercluster_builder
   output logic                   sb_framing_error,
   output logic                   sb_packet_error,
   output logic                   sb_seed_overflow,
-  output logic                   sb_partial_overflow,
   output logic                   sb_sc_overflow,
   output logic                   sb_sweep_limit,
   input  logic                   scan_en,
@@ -111,7 +110,7 @@ module supercluster_builder
   );
 
   // CONTROL REGISTERS
-  logic [3:0]  event_flags;
+  logic [2:0]  event_flags;
   logic [1:0]  control_address;
   logic [9:0]  seed_threshold;
   logic [9:0]  neighbour_threshold;
@@ -138,7 +137,6 @@ module supercluster_builder
   assign sb_framing_error = status[0];
   assign sb_packet_error = status[1];
   assign sb_seed_overflow = status[2];
-  assign sb_partial_overflow = status[3];
   assign sb_sc_overflow = status[4];
   assign sb_sweep_limit = status[5];
 
@@ -280,7 +278,7 @@ module supercluster_builder
   logic [3:0][6:0]  cluster_phi;
   logic [3:0]       cluster_done;
   logic [7:0]       cluster_event;
-  logic [3:0][2:0]  cluster_flags;
+  logic [3:0][1:0]  cluster_flags;
   logic [3:0]       cluster_sweeps;
 
   // TILES
@@ -330,8 +328,8 @@ module supercluster_builder
     .cluster_flags(cluster_flags[0]),
     .cluster_sweeps(cluster_sweeps),
     .scan_en(scan_en),
-    .scan_in(scan_in[55:16]),
-    .scan_out(scan_out[55:16])
+    .scan_in(scan_in[SCAN_CHAINS_TOP + 0 * SCAN_CHAINS_TILE +: SCAN_CHAINS_TILE]),
+    .scan_out(scan_out[SCAN_CHAINS_TOP + 0 * SCAN_CHAINS_TILE +: SCAN_CHAINS_TILE])
   );
 
   cluster_tile u_tile_1 (
@@ -380,8 +378,8 @@ module supercluster_builder
     .cluster_flags(cluster_flags[1]),
     .cluster_sweeps(),
     .scan_en(scan_en),
-    .scan_in(scan_in[95:56]),
-    .scan_out(scan_out[95:56])
+    .scan_in(scan_in[SCAN_CHAINS_TOP + 1 * SCAN_CHAINS_TILE +: SCAN_CHAINS_TILE]),
+    .scan_out(scan_out[SCAN_CHAINS_TOP + 1 * SCAN_CHAINS_TILE +: SCAN_CHAINS_TILE])
   );
 
   cluster_tile u_tile_2 (
@@ -430,8 +428,8 @@ module supercluster_builder
     .cluster_flags(cluster_flags[2]),
     .cluster_sweeps(),
     .scan_en(scan_en),
-    .scan_in(scan_in[135:96]),
-    .scan_out(scan_out[135:96])
+    .scan_in(scan_in[SCAN_CHAINS_TOP + 2 * SCAN_CHAINS_TILE +: SCAN_CHAINS_TILE]),
+    .scan_out(scan_out[SCAN_CHAINS_TOP + 2 * SCAN_CHAINS_TILE +: SCAN_CHAINS_TILE])
   );
 
   cluster_tile u_tile_3 (
@@ -480,8 +478,8 @@ module supercluster_builder
     .cluster_flags(cluster_flags[3]),
     .cluster_sweeps(),
     .scan_en(scan_en),
-    .scan_in(scan_in[175:136]),
-    .scan_out(scan_out[175:136])
+    .scan_in(scan_in[SCAN_CHAINS_TOP + 3 * SCAN_CHAINS_TILE +: SCAN_CHAINS_TILE]),
+    .scan_out(scan_out[SCAN_CHAINS_TOP + 3 * SCAN_CHAINS_TILE +: SCAN_CHAINS_TILE])
   );
 
   // MERGER
@@ -510,12 +508,12 @@ module supercluster_builder
     .out_last(out_last),
     .out_data(out_data),
     .scan_en(scan_en),
-    .scan_in(scan_in[191:176]),
-    .scan_out(scan_out[191:176])
+    .scan_in(scan_in[SCAN_CHAINS_TOP + 4 * SCAN_CHAINS_TILE +: SCAN_CHAINS_MERGER]),
+    .scan_out(scan_out[SCAN_CHAINS_TOP + 4 * SCAN_CHAINS_TILE +: SCAN_CHAINS_MERGER])
   );
 
   // OWN SCAN CHAINS
   // The top's own chains are stitched after placement, so they are tied low here.
-  assign scan_out[15:0] = '0;
+  assign scan_out[SCAN_CHAINS_TOP-1:0] = '0;
 
 endmodule

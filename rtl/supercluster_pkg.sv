@@ -44,9 +44,9 @@ package supercluster_pkg;
   localparam logic [7:0] REVISION = 8'd1;
 
   // SCAN
-  localparam int SCAN_CHAINS_TILE = 40;
-  localparam int SCAN_CHAINS_MERGER = 16;
-  localparam int SCAN_CHAINS_TOP = 16;
+  localparam int SCAN_CHAINS_TILE = 56;
+  localparam int SCAN_CHAINS_MERGER = 36;
+  localparam int SCAN_CHAINS_TOP = 8;
   localparam int SCAN_CHAINS = 4 * SCAN_CHAINS_TILE + SCAN_CHAINS_MERGER + SCAN_CHAINS_TOP;
 
 endpackage

@@ -9,7 +9,7 @@ module top_control_registers
   input  logic [31:0] write_data,
   input  logic        framing_error,
   input  logic        packet_error,
-  input  logic [3:0]  event_flags,      // seed, partial, supercluster overflow, sweep limit
+  input  logic [2:0]  event_flags,      // seed overflow, supercluster overflow, sweep limit
   input  logic        event_complete,
   input  logic [1:0]  read_address,
 
@@ -23,6 +23,7 @@ module top_control_registers
 
   logic [5:0]  status_clear;
   logic [5:0]  status_set;
+  logic [4:0]  sticky;
   logic [31:0] events;
 
   // THRESHOLDS
@@ -39,15 +40,18 @@ module top_control_registers
   // STATUS
   // A flag raised in the cycle of a clear stays set.
   assign status_clear = (control_write && write_address == 2'd1) ? write_data[5:0] : 6'd0;
-  assign status_set = {event_flags, packet_error, framing_error};
+  // Bit 3 is reserved and reads as zero.
+  assign status_set = {event_flags[2:1], 1'b0, event_flags[0], packet_error, framing_error};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      status <= '0;
+      sticky <= '0;
     end else begin
-      status <= (status & ~status_clear) | status_set;
+      sticky <= ({status[5:4], status[2:0]} & ~{status_clear[5:4], status_clear[2:0]}) | {status_set[5:4], status_set[2:0]};
     end
   end
+
+  assign status = {sticky[4:3], 1'b0, sticky[2:0]};
 
   // EVENT COUNT
   always_ff @(posedge clk) begin

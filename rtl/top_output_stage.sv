@@ -9,7 +9,7 @@ module top_output_stage (
   input  logic [63:0] readback_word,
 
   output logic        readback_taken,
-  output logic [3:0]  event_flags,     // seed, partial, supercluster overflow, sweep limit
+  output logic [2:0]  event_flags,     // seed overflow, supercluster overflow, sweep limit
   output logic        sc_valid,
   output logic        sc_last,
   output logic        sc_readback,
@@ -58,6 +58,6 @@ module top_output_stage (
 
   // TRAILER FLAGS
   assign trailer = sc_valid & sc_last;
-  assign event_flags = trailer ? {sc_data[15], sc_data[12], sc_data[14], sc_data[13]} : 4'd0;
+  assign event_flags = trailer ? {sc_data[15], sc_data[12], sc_data[13]} : 3'd0;
 
 endmodule
