@@ -89,7 +89,7 @@ runs of the top testbench (tb/README.rst). Severity is critical, major, minor, o
      - major
      - A configuration write between events N and N+1 changes the thresholds or window table of event N, still in the
        pipeline, and window writes for N+2 reach N+1 before it reads the table.
-     - Each tile keeps thresholds for each of its tower buffers, taken when that buffer's event is complete. The merger
+     - Each tile takes the thresholds when it starts an event and keeps them until the event is done. The merger
        writes a pending window table and copies it into one of four event copies at each event's completion; rounds read
        their event's copy.
      - Bench runs ``config`` and ``workload`` (threshold and window changes between events while earlier events are in

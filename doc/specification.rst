@@ -169,8 +169,9 @@ Which event sees a write
 A write to the thresholds or the window table is seen by every event whose sof follows the packet, and by no event
 before it. To keep that while earlier events are still in the pipeline:
 
-- the top holds the latest thresholds and sends them with each complete event, and each tile keeps one copy for each of
-  its two tower buffers, taken when that buffer's event is complete;
+- the top holds the latest thresholds and sends them with each complete event, and each tile takes its own copy when it
+  starts the event, which it keeps until the event is done (the next start comes at least 324 cycles later, after the
+  tile has finished);
 - the merger writes window entries into a pending table at once, and copies the whole pending table into one of four
   event copies when an event is complete (copy event number mod 4). The merger's rounds read the copy of their event.
   An event leaves the merger within 2 event periods of its sof, so four copies are never overwritten while in use.

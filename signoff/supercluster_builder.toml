@@ -1,0 +1,42 @@
+include = "signoff/supercluster_builder.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/supercluster_builder/synth/supercluster_builder.v"
+def = "build/supercluster_builder/final/supercluster_builder.def"
+gds = "build/supercluster_builder/final/supercluster_builder.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/supercluster_builder_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/supercluster_builder_shift.sdc"]
+
+[[macro]]
+name = "cluster_tile"
+lef = "build/cluster_tile/abstract/cluster_tile.lef"
+gds = "build/cluster_tile/final/cluster_tile.gds"
+lib = { slow = "build/cluster_tile/abstract/cluster_tile_SS.lib", typical = "build/cluster_tile/abstract/cluster_tile_TT.lib", fast = "build/cluster_tile/abstract/cluster_tile_FF.lib" }
+
+[[macro]]
+name = "cluster_merger"
+lef = "build/cluster_merger/abstract/cluster_merger.lef"
+gds = "build/cluster_merger/final/cluster_merger.gds"
+lib = { slow = "build/cluster_merger/abstract/cluster_merger_SS.lib", typical = "build/cluster_merger/abstract/cluster_merger_TT.lib", fast = "build/cluster_merger/abstract/cluster_merger_FF.lib" }
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/macros/fakeram7_256x32.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
