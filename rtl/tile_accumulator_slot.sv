@@ -1,70 +1,59 @@
-// Accumulator slot that adds the selected group sums of each row into a 22-bit sum.
+// Accumulator slot that keeps the sum of its group terms of each row in carry-save form.
 module tile_accumulator_slot
   import supercluster_pkg::*;
 #(
-  parameter int QUAD_SUM_BITS = ET_BITS + 2
+  parameter int TERM_BITS = ET_BITS + 2,
+  parameter int WIDTH = ET_BITS + $clog2(TILE_COLUMNS * TILE_ROWS)
 ) (
-  input  logic                                 clk,
-  input  logic                                 clear,
-  input  logic [TILE_COLUMNS-1:0]              select,    // column c is the first of this slot in its group
-  input  logic [TILE_COLUMNS*QUAD_SUM_BITS-1:0] quad_sum, // ET of the column's label in its group of four
-  input  logic [SUM_BITS-1:0]                  operand,   // record addend, zero while rows are added
-  output logic [SUM_BITS-1:0]                  sum
+  input  logic                   clk,
+  input  logic                   clear,
+  input  logic [4*TERM_BITS-1:0] term,   // group terms of one row, or records
+  output logic [WIDTH-1:0]       sum,
+  output logic [WIDTH-1:0]       carry   // the slot total is sum + carry, modulo 2^WIDTH
 );
 
-  localparam int QUAD = 4;
-  localparam int QUADS = TILE_COLUMNS / QUAD;
-  localparam int ROW_BITS = ET_BITS + $clog2(TILE_COLUMNS);
+  typedef logic [WIDTH-1:0] word_t;
 
-  typedef logic [ROW_BITS-1:0] row_t;
+  function automatic word_t majority(word_t a, word_t b, word_t c);
+    return (a & b) | (a & c) | (b & c);
+  endfunction
 
-  // GROUP TERMS
-  // At most one column of a group is selected, so an OR picks its sum.
-  row_t term [QUADS];
-
-  always_comb begin
-    for (int g = 0; g < QUADS; g++) begin
-      term[g] = '0;
-      for (int k = 0; k < QUAD; k++)
-        if (select[QUAD*g + k])
-          term[g] = term[g] | row_t'(quad_sum[QUAD_SUM_BITS*(QUAD*g + k) +: QUAD_SUM_BITS]);
-    end
-  end
-
-  // CARRY-SAVE TREE
-  row_t first_sum;
-  row_t first_carry;
-  row_t tree_sum;
-  row_t tree_carry;
+  // CARRY-SAVE UPDATE
+  // The four terms and the stored pair are reduced to a new pair by three levels
+  // of full adders. No carry is propagated here, to keep the update within one
+  // cycle, and the pair is added where the total is read.
+  word_t term_0;
+  word_t term_1;
+  word_t term_2;
+  word_t term_3;
+  word_t terms_sum;
+  word_t terms_carry;
+  word_t state_sum;
+  word_t state_carry;
+  word_t middle_sum;
+  word_t middle_carry;
 
   always_comb begin
-    first_sum = term[0] ^ term[1] ^ term[2];
-    first_carry = row_t'(((term[0] & term[1]) | (term[0] & term[2]) | (term[1] & term[2])) << 1);
-    tree_sum = first_sum ^ first_carry ^ term[3];
-    tree_carry = row_t'(((first_sum & first_carry) | (first_sum & term[3]) | (first_carry & term[3])) << 1);
+    term_0 = word_t'(term[0 +: TERM_BITS]);
+    term_1 = word_t'(term[TERM_BITS +: TERM_BITS]);
+    term_2 = word_t'(term[2*TERM_BITS +: TERM_BITS]);
+    term_3 = word_t'(term[3*TERM_BITS +: TERM_BITS]);
+    terms_sum = term_0 ^ term_1 ^ term_2;
+    terms_carry = majority(term_0, term_1, term_2) << 1;
+    state_sum = term_3 ^ sum ^ carry;
+    state_carry = majority(term_3, sum, carry) << 1;
+    middle_sum = terms_sum ^ terms_carry ^ state_sum;
+    middle_carry = majority(terms_sum, terms_carry, state_sum) << 1;
   end
 
-  // TREE REGISTERS
-  row_t row_sum;
-  row_t row_carry;
-
   always_ff @(posedge clk) begin
-    row_sum <= tree_sum;
-    row_carry <= tree_carry;
-  end
-
-  // ACCUMULATE
-  // Rows and records reach the adder in different cycles, which lets them share
-  // one adder input through an OR.
-  logic [SUM_BITS-1:0] addend;
-
-  assign addend = SUM_BITS'(row_sum) | operand;
-
-  always_ff @(posedge clk) begin
-    if (clear)
+    if (clear) begin
       sum <= '0;
-    else
-      sum <= sum + addend + SUM_BITS'(row_carry);
+      carry <= '0;
+    end else begin
+      sum <= middle_sum ^ middle_carry ^ state_carry;
+      carry <= majority(middle_sum, middle_carry, state_carry) << 1;
+    end
   end
 
 endmodule
