@@ -822,7 +822,7 @@ CASES = {
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench cases from the reference model.")
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
-    parser.add_argument("--sweep-rows", type=int, default=6, help="SWEEP_ROWS of the design, read back in the identity register")
+    parser.add_argument("--sweep-rows", type=int, default=2, help="SWEEP_ROWS of the design, read back in the identity register")
     parser.add_argument("cases", nargs="*", help="cases to write (default: all)")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)

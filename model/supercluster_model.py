@@ -486,7 +486,7 @@ class _FlagLog:
 
 
 class Stream:
-    def __init__(self, sweep_rows=6):
+    def __init__(self, sweep_rows=2):
         self.sweep_rows = sweep_rows
         self.calibration = [None] * 256
         self.calibration_log = []
@@ -779,7 +779,7 @@ class Stream:
         return lines
 
 
-def run_stream(stimulus, sweep_rows=6):
+def run_stream(stimulus, sweep_rows=2):
     """Expected S, T, B, X and F lines of a stimulus of ('W', cycle, sof, data), ('R', cycle, length)
     and ('E', cycle) items in cycle order."""
     stream = Stream(sweep_rows)

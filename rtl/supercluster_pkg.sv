@@ -2,7 +2,7 @@
 package supercluster_pkg;
 
   // SWEEP ENGINE
-  localparam int SWEEP_ROWS = 6;  // rows updated per cycle, one of 2, 3, 4, 6, 9
+  localparam int SWEEP_ROWS = 2;  // rows updated per cycle, one of 2, 3, 4, 6, 9; chosen from the first synthesis
   localparam int SWEEP_GROUPS = 36 / SWEEP_ROWS;
   localparam int SWEEP_CYCLES = SWEEP_GROUPS + 4;
   localparam int MAX_SWEEPS = 8;
