@@ -55,6 +55,7 @@
       "rtl/top_slot_counter.sv",
       "rtl/top_table_port.sv",
       "rtl/tower_store_ram.sv",
+      "tb/macros/fakeregfile_128x64.sv",
       "tb/supercluster_builder_tb.sv"
     ],
     "inc": [],

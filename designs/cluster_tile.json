@@ -55,6 +55,7 @@
       "rtl/top_reset.sv",
       "rtl/top_slot_counter.sv",
       "rtl/top_table_port.sv",
+      "tb/macros/fakeram7_256x32.sv",
       "tb/supercluster_builder_tb.sv"
     ],
     "inc": [],
