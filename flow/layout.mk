@@ -1,0 +1,106 @@
+# LAYOUT SETTINGS
+# Fallback for a checkout without the tools' include, whose PNR_EXE wins; it belongs in tools/tools.mk.
+PNR_EXE ?= openroad
+OPENROAD_EXE ?= openroad
+LAYOUT_VTS ?= R L SL
+LAYOUT_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
+LAYOUT_SCRIPTS := flow/common.tcl flow/settings.tcl rtl/supercluster_pkg.sv
+
+layout_macros_cluster_tile := fakeregfile_128x64
+layout_macros_cluster_merger := fakeram7_256x32
+layout_macros_supercluster_builder :=
+layout_floorplan_cluster_tile := flow/floorplan_tile.tcl
+layout_floorplan_cluster_merger := flow/floorplan_merger.tcl
+layout_floorplan_supercluster_builder := flow/floorplan_top.tcl
+
+# The merger takes the tile's width, and the top is placed with both partitions' abstracts.
+layout_needs_cluster_tile :=
+layout_needs_cluster_merger := $(BUILD)/cluster_tile/layout/1_floorplan.def
+layout_needs_supercluster_builder := $(foreach p,cluster_tile cluster_merger,$(BUILD)/$(p)/abstract/$(p).lef \
+  $(foreach c,SS TT FF,$(BUILD)/$(p)/abstract/$(p)_$(c).lib))
+
+# $(call layout_env,LEVEL)
+layout_env = LEVEL=$(1) LAYOUT_DIR=$(BUILD)/$(1)/layout BUILD_DIR=$(BUILD) PLATFORM_DIR=$(LAYOUT_PLATFORM) \
+  THREADS=$(THREADS) ASAP7_VTS="$(LAYOUT_VTS)" MACROS="$(layout_macros_$(1))" NETLIST=$(BUILD)/$(1)/synth/$(1).v \
+  SDC=constraints/$(1)_func.sdc TILE_DEF=$(BUILD)/cluster_tile/layout/1_floorplan.def
+
+# $(call layout_run,LEVEL,SCRIPT,LOG)
+layout_run = $(call layout_env,$(1)) $(PNR_EXE) -exit $(2) > $(3) 2>&1 || { tail -n 30 $(3); exit 1; }
+
+# LAYOUT STAGES
+define layout_rules
+$(BUILD)/$(1)/layout/1_floorplan.sha256: FORCE
+	$$(call write_stamp,$(BUILD)/$(1)/synth/$(1).v $(layout_needs_$(1)) flow/floorplan.tcl flow/pins.tcl \
+	  $(layout_floorplan_$(1)) $(LAYOUT_SCRIPTS),$(LAYOUT_VTS) $(PNR_VERSION))
+
+$(BUILD)/$(1)/layout/1_floorplan.odb: $(BUILD)/$(1)/layout/1_floorplan.sha256 $(BUILD)/$(1)/synth/$(1).v $(layout_needs_$(1))
+	$$(call layout_run,$(1),flow/floorplan.tcl,$$(@D)/1_floorplan.log)
+
+$(BUILD)/$(1)/layout/1_floorplan.def: $(BUILD)/$(1)/layout/1_floorplan.odb ;
+
+$(BUILD)/$(1)/layout/2_power_grid.sha256: $(BUILD)/$(1)/layout/1_floorplan.odb FORCE
+	$$(call write_stamp,$$< flow/power_grid.tcl $(LAYOUT_SCRIPTS),$(PNR_VERSION))
+
+$(BUILD)/$(1)/layout/2_power_grid.odb: $(BUILD)/$(1)/layout/2_power_grid.sha256
+	$$(call layout_run,$(1),flow/power_grid.tcl,$$(@D)/2_power_grid.log)
+
+$(BUILD)/$(1)/layout/3_scan_swap.sha256: $(BUILD)/$(1)/layout/2_power_grid.odb FORCE
+	$$(call write_stamp,$$< flow/scan_swap.tcl $(LAYOUT_SCRIPTS),$(PNR_VERSION))
+
+$(BUILD)/$(1)/layout/3_scan_swap.odb: $(BUILD)/$(1)/layout/3_scan_swap.sha256
+	$$(call layout_run,$(1),flow/scan_swap.tcl,$$(@D)/3_scan_swap.log)
+
+$(BUILD)/$(1)/layout/4_place.sha256: $(BUILD)/$(1)/layout/3_scan_swap.odb FORCE
+	$$(call write_stamp,$$< constraints/$(1)_func.sdc flow/place.tcl flow/scan_stitch.tcl flow/feed_regions.tcl flow/pins.tcl $(LAYOUT_SCRIPTS),$(PNR_VERSION))
+
+$(BUILD)/$(1)/layout/4_place.odb: $(BUILD)/$(1)/layout/4_place.sha256
+	$$(call layout_run,$(1),flow/place.tcl,$$(@D)/4_place.log)
+
+# the placed DEF for signoff run --early, and its picture
+$(BUILD)/$(1)/placed.def: $(BUILD)/$(1)/layout/4_place.odb
+	cp $(BUILD)/$(1)/layout/4_place.def $$@
+
+$(BUILD)/$(1)/layout/4_place.png: $(BUILD)/$(1)/placed.def flow/picture.tcl
+	$$(call layout_env,$(1)) PICTURE_DEF=$$< PICTURE=$$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD_EXE) -exit flow/picture.tcl > $$(@D)/picture.log 2>&1 || { tail -n 20 $$(@D)/picture.log; exit 1; }
+
+$(BUILD)/$(1)/layout/5_route_estimate.log: $(BUILD)/$(1)/layout/4_place.odb flow/route_estimate.tcl
+	$$(call layout_run,$(1),flow/route_estimate.tcl,$$@.new) && mv $$@.new $$@
+
+.PHONY: floorplan-$(1) power-grid-$(1) scan-swap-$(1) place-$(1) layout-$(1) check-floorplan-$(1) route-estimate-$(1)
+route-estimate-$(1): $(BUILD)/$(1)/layout/5_route_estimate.log
+floorplan-$(1): $(BUILD)/$(1)/layout/1_floorplan.odb
+power-grid-$(1): $(BUILD)/$(1)/layout/2_power_grid.odb
+scan-swap-$(1): $(BUILD)/$(1)/layout/3_scan_swap.odb
+place-$(1): $(BUILD)/$(1)/placed.def
+layout-$(1): $(BUILD)/$(1)/placed.def $(BUILD)/$(1)/layout/4_place.png
+
+check-floorplan-$(1): $(BUILD)/$(1)/placed.def
+	$$(call layout_env,$(1)) CHECK_DEF=$$(or $$(CHECK_DEF),$$<) $(OPENROAD_EXE) -exit flow/check_floorplan.tcl \
+	  2>&1 | tee $(BUILD)/$(1)/layout/check_floorplan.log | grep -E '^(check|CHECK)'
+endef
+$(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level))))
+
+# ABSTRACTS
+# A partition's LEF and one timing view a corner, each view in a session of its own and from
+# the SDC without its driving cell.
+define abstract_rules
+$(BUILD)/$(1)/abstract/$(1)_$(2).lib: $(BUILD)/$(1)/layout/4_place.odb flow/abstract.tcl constraints/$(1)_func.sdc
+	$$(call layout_env,$(1)) CORNER=$(2) ABSTRACT_DIR=$$(@D) ABSTRACT_SDC=constraints/$(1)_func.sdc NO_DRIVING_CELL=1 \
+	  $(PNR_EXE) -exit flow/abstract.tcl > $(BUILD)/$(1)/layout/abstract_$(2).log 2>&1 \
+	  || { tail -n 30 $(BUILD)/$(1)/layout/abstract_$(2).log; exit 1; }
+endef
+$(foreach level,cluster_tile cluster_merger,$(foreach corner,SS TT FF,$(eval $(call abstract_rules,$(level),$(corner)))))
+
+define abstract_targets
+$(BUILD)/$(1)/abstract/$(1).lef: $(BUILD)/$(1)/abstract/$(1)_SS.lib ;
+
+.PHONY: abstract-$(1)
+abstract-$(1): $(foreach corner,SS TT FF,$(BUILD)/$(1)/abstract/$(1)_$(corner).lib)
+endef
+$(foreach level,cluster_tile cluster_merger,$(eval $(call abstract_targets,$(level))))
+
+.PHONY: layout layout-all check-floorplan-all
+layout: layout-$(LEVEL)
+layout-all: $(addprefix layout-,$(LEVELS))
+check-floorplan-all: $(addprefix check-floorplan-,$(LEVELS))
