@@ -223,7 +223,7 @@ Port                           Dir   Width   Function
 ``rb_data``                    out   32
 ``out_valid``                  out   1       a supercluster or trailer word
 ``out_last``                   out   1       the trailer
-``out_data``                   out   64      word as at the top's ``sc_data``
+``out_data``                   out   63      word as at the top's ``sc_data`` bits 62:0 (bit 63 is always zero)
 ``scan_en``                    in    1
 ``scan_in``                    in    36
 ``scan_out``                   out   36

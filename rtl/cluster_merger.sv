@@ -24,7 +24,7 @@ module cluster_merger
   output logic [31:0]                   rb_data,
   output logic                          out_valid,
   output logic                          out_last,
-  output logic [63:0]                   out_data,
+  output logic [62:0]                   out_data,
   input  logic                          scan_en,
   input  logic [SCAN_CHAINS_MERGER-1:0] scan_in,
   output logic [SCAN_CHAINS_MERGER-1:0] scan_out
@@ -323,7 +323,6 @@ module cluster_merger
     out_data[62:0] <= word_data;
   end
 
-  assign out_data[63] = 1'b0;
 
   // SCAN
   // Chains are stitched after placement.

@@ -237,7 +237,7 @@ module supercluster_builder
   // OUTPUT STAGE
   logic        out_valid;
   logic        out_last;
-  logic [63:0] out_data;
+  logic [62:0] out_data;
 
   top_output_stage u_output_stage (
     .clk(clk),

@@ -4,7 +4,7 @@ module top_output_stage (
   input  logic        rst_n,
   input  logic        out_valid,
   input  logic        out_last,
-  input  logic [63:0] out_data,
+  input  logic [62:0] out_data,
   input  logic        readback_valid,
   input  logic [63:0] readback_word,
 
@@ -18,7 +18,7 @@ module top_output_stage (
 
   logic        merger_valid;
   logic        merger_last;
-  logic [63:0] merger_data;
+  logic [62:0] merger_data;
   logic        trailer;
 
   // MERGER REGISTERS
@@ -52,9 +52,12 @@ module top_output_stage (
     end
   end
 
+  // Bit 63 is zero in every word format.
   always_ff @(posedge clk) begin
-    sc_data <= merger_valid ? merger_data : readback_word;
+    sc_data[62:0] <= merger_valid ? merger_data : readback_word[62:0];
   end
+
+  assign sc_data[63] = 1'b0;
 
   // TRAILER FLAGS
   assign trailer = sc_valid & sc_last;

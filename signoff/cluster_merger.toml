@@ -23,3 +23,23 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# PORT BUDGETS
+# The specification's partition budgets, one set for every tile and for the merger.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.03, 0.40]
+output_ns = [0.0, 0.40]
+against = "mean"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+against = "mean"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
