@@ -65,6 +65,9 @@ module cluster_tile
   logic [5:0]                  write_row;
   logic                        write_half;
   logic [8*TOWER_BITS-1:0]     write_data;
+  logic                        capture_valid;
+  logic [5:0]                  capture_row;
+  logic                        capture_half;
   logic                        event_done;
   logic [7:0]                  event_number;
   logic [ET_BITS-1:0]          seed_threshold;
@@ -74,12 +77,16 @@ module cluster_tile
     reset_n <= rst_n;
   end
 
+  // The boundary ET capture has its own copy of the write registers, because its row decode fans out
+  // to every capture register of rows 0 and 35.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       write_valid <= 1'b0;
+      capture_valid <= 1'b0;
       event_done <= 1'b0;
     end else begin
       write_valid <= feed_valid;
+      capture_valid <= feed_valid;
       event_done <= feed_done;
     end
   end
@@ -88,6 +95,8 @@ module cluster_tile
     tile <= tile_index;
     write_row <= feed_row;
     write_half <= feed_half;
+    capture_row <= feed_row;
+    capture_half <= feed_half;
     write_data <= feed_data;
     event_number <= feed_event;
     seed_threshold <= cfg_seed_threshold;
@@ -143,7 +152,6 @@ module cluster_tile
   logic                        store_accumulate;
   logic                        row_valid;
   logic [5:0]                  row_index;
-  logic                        row_first;
   logic                        row_accumulate;
   logic [COLUMNS*ET_BITS-1:0]  row_et;
   logic [ROWS*ET_BITS-1:0]     edge_column_et;
@@ -157,6 +165,9 @@ module cluster_tile
     .write_row(write_row),
     .write_half(write_half),
     .write_data(write_data),
+    .capture_valid(capture_valid),
+    .capture_row(capture_row),
+    .capture_half(capture_half),
     .event_done(event_done),
     .start_accept(start_accept),
     .read_enable(read_enable),
@@ -166,7 +177,6 @@ module cluster_tile
     .store_accumulate(store_accumulate),
     .row_valid(row_valid),
     .row_index(row_index),
-    .row_first(row_first),
     .row_accumulate(row_accumulate),
     .row_et(row_et),
     .edge_column_et(edge_column_et),
@@ -237,6 +247,7 @@ module cluster_tile
   );
 
   // SEED FINDER
+  logic                             load_ahead;
   logic                             load_valid;
   logic [COLUMNS*LABEL_BITS-1:0]    load_labels;
   logic [COLUMNS-1:0]               load_mask;
@@ -253,12 +264,12 @@ module cluster_tile
     .neighbour_threshold(current_neighbour_threshold),
     .row_valid(row_valid & ~row_accumulate),
     .row_index(row_index),
-    .row_first(row_first),
     .row_et(row_et),
     .halo_column(halo_column),
     .halo_above(halo_above),
     .halo_below(halo_below),
     .halo_corners(halo_corners),
+    .load_ahead(load_ahead),
     .load_valid(load_valid),
     .load_labels(load_labels),
     .load_mask(load_mask),
@@ -275,6 +286,7 @@ module cluster_tile
     .clk(clk),
     .rst_n(reset_n),
     .scan_en(scan_en),
+    .load_ahead(load_ahead),
     .load_valid(load_valid),
     .load_labels(load_labels),
     .load_mask(load_mask),

@@ -10,12 +10,12 @@ module tile_seed_finder
   input  logic [ET_BITS-1:0]                  neighbour_threshold,
   input  logic                                row_valid,
   input  logic [5:0]                          row_index,
-  input  logic                                row_first,
   input  logic [TILE_COLUMNS*ET_BITS-1:0]     row_et,
   input  logic [TILE_ROWS*LABEL_BITS-1:0]     halo_column,
   input  logic [TILE_COLUMNS*LABEL_BITS-1:0]  halo_above,
   input  logic [TILE_COLUMNS*LABEL_BITS-1:0]  halo_below,
   input  logic [2*LABEL_BITS-1:0]             halo_corners,
+  output logic                                load_ahead,
   output logic                                load_valid,
   output logic [TILE_COLUMNS*LABEL_BITS-1:0]  load_labels,
   output logic [TILE_COLUMNS-1:0]             load_mask,
@@ -73,24 +73,54 @@ module tile_seed_finder
   logic               centre_valid;
   logic [5:0]         centre_row;
   logic               centre_first;
-  logic               tail;
   logic               head;
   et_t                column_below;
   et_t                column_next;
 
   assign store_et = row_et;
   assign head = below_valid & (below_row == 6'd0);
-  assign column_next = tail ? corner_below : halo_column_et[row_index];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       below_valid <= 1'b0;
       centre_valid <= 1'b0;
-      tail <= 1'b0;
     end else begin
       below_valid <= row_valid;
       centre_valid <= below_valid;
-      tail <= row_valid & (row_index == 6'(ROWS - 1));
+    end
+  end
+
+  // HALO SELECTS
+  // The rows of an event arrive in consecutive cycles from row 0, so row 0 is the row after a cycle
+  // without one, and the tail is the cycle after row 35. Each column has its own copies of both
+  // selects, in both polarities, and the halo column is picked by a one-hot row pointer, to keep the
+  // row decode and the select fan-out out of the pair compares.
+  logic [COLUMNS-1:0]  upper_halo;     // row 0 is in the store register
+  logic [COLUMNS-1:0]  upper_row;
+  logic [COLUMNS-1:0]  lower_halo;     // tail
+  logic [COLUMNS-1:0]  lower_row;
+  logic [ROWS:0]       column_pointer; // row in the store register, ROWS at the tail
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      upper_halo <= '1;
+      upper_row <= '0;
+      lower_halo <= '0;
+      lower_row <= '1;
+      column_pointer <= (ROWS + 1)'(1);
+    end else begin
+      upper_halo <= {COLUMNS{~row_valid}};
+      upper_row <= {COLUMNS{row_valid}};
+      lower_halo <= {COLUMNS{row_valid & column_pointer[ROWS-1]}};
+      lower_row <= {COLUMNS{~(row_valid & column_pointer[ROWS-1])}};
+      column_pointer <= row_valid ? {column_pointer[ROWS-1:0], 1'b0} : (ROWS + 1)'(1);
+    end
+  end
+
+  always_comb begin
+    column_next = column_pointer[ROWS] ? corner_below : '0;
+    for (int r = 0; r < ROWS; r++) begin
+      column_next = column_next | ({ET_BITS{column_pointer[r]}} & halo_column_et[r]);
     end
   end
 
@@ -121,11 +151,12 @@ module tile_seed_finder
     lower[0] = '0;
     level[0] = '0;
     for (int c = 0; c < COLUMNS; c++) begin
-      upper[c+1] = row_first ? halo_above_et[c] : below_et[c];
-      lower[c+1] = tail ? halo_below_et[c] : store_et[c];
+      upper[c+1] = ({ET_BITS{upper_halo[c]}} & halo_above_et[c]) | ({ET_BITS{upper_row[c]}} & below_et[c]);
+      lower[c+1] = ({ET_BITS{lower_halo[c]}} & halo_below_et[c]) | ({ET_BITS{lower_row[c]}} & store_et[c]);
       level[c+1] = below_et[c];
     end
-    upper[COLUMNS+1] = row_first ? corner_above : column_below;
+    upper[COLUMNS+1] = ({ET_BITS{upper_halo[COLUMNS-1]}} & corner_above)
+                       | ({ET_BITS{upper_row[COLUMNS-1]}} & column_below);
     lower[COLUMNS+1] = column_next;
     level[COLUMNS+1] = column_below;
 
@@ -204,6 +235,7 @@ module tile_seed_finder
   logic               found_valid;
   logic [5:0]         found_row;
   logic [COLUMNS-1:0] found_seed;
+  logic [COLUMNS-1:0] found_pair;   // column c or c - 1 is a seed
   logic [COLUMNS-1:0] found_mask;
   et_t [COLUMNS-1:0]  found_et;
 
@@ -218,17 +250,20 @@ module tile_seed_finder
   always_ff @(posedge clk) begin
     found_row <= centre_row;
     found_seed <= is_seed;
+    found_pair <= is_seed | {is_seed[COLUMNS-2:0], 1'b0};
     found_mask <= centre_neighbour_level;
     found_et <= centre_et;
   end
 
   // PREFIX COUNT
-  // Seeds of a row are never adjacent, so a row holds at most eight and four bits are enough.
-  logic [4:0][COLUMNS-1:0][3:0] prefix;
+  // Seeds of a row are never adjacent, so a row holds at most eight and four bits are enough. For the
+  // same reason the first step, the sum of two neighbouring columns, is their OR, which is taken before
+  // the register.
+  logic [4:1][COLUMNS-1:0][3:0] prefix;
 
   for (genvar c = 0; c < COLUMNS; c++) begin : g_prefix
-    assign prefix[0][c] = {3'b000, found_seed[c]};
-    for (genvar s = 0; s < 4; s++) begin : g_step
+    assign prefix[1][c] = {3'b000, found_pair[c]};
+    for (genvar s = 1; s < 4; s++) begin : g_step
       if (c >= (1 << s)) begin : g_add
         assign prefix[s+1][c] = prefix[s][c] + prefix[s][c - (1 << s)];
       end else begin : g_keep
@@ -266,16 +301,21 @@ module tile_seed_finder
   end
 
   // SEED INDEX AND LABELS
+  // The count of kept seeds has a copy for the sixteen index adders, so that its own update sees a
+  // small load.
   logic [4:0]                         kept;
+  logic [4:0]                         kept_copy;
   logic [4:0]                         kept_after;
+  logic [4:0]                         kept_next;
   logic [COLUMNS-1:0][4:0]            index;
   logic [COLUMNS-1:0]                 keep;
 
   assign kept_after = kept + 5'(counted_total);
+  assign kept_next = (kept_after > 5'(SLOTS)) ? 5'(SLOTS) : kept_after;
 
   always_comb begin
     for (int c = 0; c < COLUMNS; c++) begin
-      index[c] = kept + 5'(counted_before[c]);
+      index[c] = kept_copy + 5'(counted_before[c]);
       keep[c] = counted_seed[c] & ~index[c][4];
     end
   end
@@ -283,12 +323,15 @@ module tile_seed_finder
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       kept <= '0;
+      kept_copy <= '0;
       seed_overflow <= 1'b0;
     end else if (start) begin
       kept <= '0;
+      kept_copy <= '0;
       seed_overflow <= 1'b0;
     end else if (counted_valid) begin
-      kept <= (kept_after > 5'(SLOTS)) ? 5'(SLOTS) : kept_after;
+      kept <= kept_next;
+      kept_copy <= kept_next;
       if (kept_after > 5'(SLOTS)) begin
         seed_overflow <= 1'b1;
       end
@@ -330,6 +373,7 @@ module tile_seed_finder
     end
   end
 
+  assign load_ahead = counted_valid;
   assign load_valid = placed_valid;
   assign load_labels = labels;
   assign load_mask = placed_mask;

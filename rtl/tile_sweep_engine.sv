@@ -5,6 +5,7 @@ module tile_sweep_engine
   input  logic                                clk,
   input  logic                                rst_n,
   input  logic                                scan_en,
+  input  logic                                load_ahead,
   input  logic                                load_valid,
   input  logic [TILE_COLUMNS*LABEL_BITS-1:0]  load_labels,
   input  logic [TILE_COLUMNS-1:0]             load_mask,
@@ -43,11 +44,13 @@ module tile_sweep_engine
   // ROW POINTERS
   // Rows arrive in consecutive cycles from row 0, so the pointers restart whenever their rows pause.
   logic [R-1:0] load_pointer;
+  logic [R-1:0] load_pointer_next;
   logic         load_started;
   logic         load_shift;
   logic [R-1:0] readout_pointer;
   logic         readout_shift;
 
+  assign load_pointer_next = load_valid ? {load_pointer[R-2:0], load_pointer[R-1]} : R'(1);
   assign load_shift = load_valid & load_pointer[0] & load_started;
   assign readout_shift = readout_valid & readout_pointer[R-1];
 
@@ -57,7 +60,7 @@ module tile_sweep_engine
       load_started <= 1'b0;
       readout_pointer <= R'(1);
     end else begin
-      load_pointer <= load_valid ? {load_pointer[R-2:0], load_pointer[R-1]} : R'(1);
+      load_pointer <= load_pointer_next;
       load_started <= load_valid;
       readout_pointer <= readout_valid ? {readout_pointer[R-2:0], readout_pointer[R-1]} : R'(1);
     end
@@ -66,7 +69,6 @@ module tile_sweep_engine
   // SWEEP GROUPS
   logic [G-1:0] group;
   logic [G-1:0] group_next;
-  logic         second_valid;
   logic         second_final;
   logic         shift;
 
@@ -76,12 +78,37 @@ module tile_sweep_engine
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       group <= G'(1);
-      second_valid <= 1'b0;
       second_final <= 1'b0;
     end else begin
       group <= group_next;
-      second_valid <= sweep_update;
       second_final <= sweep_update & group[G-1];
+    end
+  end
+
+  // UPDATE SELECTS
+  // The selects of the label update muxes are registered for each row, and for each tower where they
+  // drive whole labels, so that no copy carries a wide load.
+  logic [R-1:0]               change_row;  // a result leaves the window
+  logic [R-1:0]               body_write;  // it goes into the body
+  logic [R-1:0][COLUMNS-1:0]  final_copy;  // it is the last group's, written in place
+  logic [R-1:0]               load_row;    // the seed finder loads this row
+  logic [R-1:0][COLUMNS-1:0]  load_copy;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      change_row <= '0;
+      body_write <= '0;
+      final_copy <= '0;
+      load_row <= '0;
+      load_copy <= '0;
+    end else begin
+      for (int j = 0; j < R; j++) begin
+        change_row[j] <= sweep_update;
+        body_write[j] <= sweep_update & ~group[G-1];
+        final_copy[j] <= {COLUMNS{sweep_update & group[G-1]}};
+        load_row[j] <= load_ahead & load_pointer_next[j];
+        load_copy[j] <= {COLUMNS{load_ahead & load_pointer_next[j]}};
+      end
     end
   end
 
@@ -146,7 +173,9 @@ module tile_sweep_engine
       changed_seen <= '0;
       change_sum <= 1'b0;
     end else begin
-      changed_seen <= second_valid ? changed : '0;
+      for (int j = 0; j < R; j++) begin
+        changed_seen[j] <= change_row[j] ? changed[j] : '0;
+      end
       change_sum <= ~label_round & (change_sum | (|changed_seen));
     end
   end
@@ -175,8 +204,7 @@ module tile_sweep_engine
     end
     for (int j = 0; j < R; j++) begin
       for (int c = 0; c < COLUMNS; c++) begin
-        body[G-2][j][c] <= (second_valid & ~second_final & mask_ring[G-1][j][c]) ? result[j][c]
-                                                                                 : ring[G-1][j][c];
+        body[G-2][j][c] <= (body_write[j] & mask_ring[G-1][j][c]) ? result[j][c] : ring[G-1][j][c];
       end
     end
     mask_body[G-2] <= mask_ring[G-1];
@@ -185,25 +213,22 @@ module tile_sweep_engine
   // LAST GROUP
   // Each row has its own gates, because the seed finder loads it one row at a time.
   for (genvar j = 0; j < R; j++) begin : g_last
-    logic               load_here;
     logic               label_clk;
     logic               mask_clk;
     label_row_t         labels;
     label_row_t         other;
     logic [COLUMNS-1:0] mask;
 
-    assign load_here = load_valid & load_pointer[j];
-
     clock_gate u_label_gate (
       .clk(clk),
-      .enable(shift | load_here | second_final),
+      .enable(shift | load_row[j] | second_final),
       .test_enable(scan_en),
       .gated_clk(label_clk)
     );
 
     clock_gate u_mask_gate (
       .clk(clk),
-      .enable(shift | load_here),
+      .enable(shift | load_row[j]),
       .test_enable(scan_en),
       .gated_clk(mask_clk)
     );
@@ -211,9 +236,9 @@ module tile_sweep_engine
     // The window result comes last, so it gets the final select of its own.
     always_comb begin
       for (int c = 0; c < COLUMNS; c++) begin
-        if (load_here) begin
+        if (load_copy[j][c]) begin
           other[c] = load_line[c];
-        end else if (second_final) begin
+        end else if (final_copy[j][c]) begin
           other[c] = labels[c];
         end else begin
           other[c] = ring[0][j][c];
@@ -223,12 +248,12 @@ module tile_sweep_engine
 
     always_ff @(posedge label_clk) begin
       for (int c = 0; c < COLUMNS; c++) begin
-        labels[c] <= (second_final & mask[c]) ? result[j][c] : other[c];
+        labels[c] <= (final_copy[j][c] & mask[c]) ? result[j][c] : other[c];
       end
     end
 
     always_ff @(posedge mask_clk) begin
-      mask <= load_here ? load_mask : mask_ring[0][j];
+      mask <= load_row[j] ? load_mask : mask_ring[0][j];
     end
 
     assign ring[G-1][j] = labels;

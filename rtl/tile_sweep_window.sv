@@ -18,7 +18,8 @@ module tile_sweep_window
   typedef logic [LABEL_BITS-1:0] label_t;
 
   // Three-way maximum from the comparator outputs of its inputs a, b and c. Ties keep the centre b, so
-  // the maximum differs from b exactly when a > b or c > b.
+  // the maximum differs from b exactly when a > b or c > b. Each select comes from the compares alone,
+  // so none waits for another.
   function automatic label_t pick(label_t a, label_t b, label_t c, logic a_above_b, logic c_above_b,
                                   logic a_not_below_c);
     logic take_a;
@@ -26,7 +27,7 @@ module tile_sweep_window
     logic take_c;
     take_b = ~a_above_b & ~c_above_b;
     take_a = a_above_b & a_not_below_c;
-    take_c = ~take_a & ~take_b;
+    take_c = c_above_b & ~a_not_below_c;
     return ({LABEL_BITS{take_a}} & a) | ({LABEL_BITS{take_b}} & b) | ({LABEL_BITS{take_c}} & c);
   endfunction
 

@@ -8,6 +8,9 @@ module tile_tower_store
   input  logic [5:0]                    write_row,
   input  logic                          write_half,
   input  logic [8*TOWER_BITS-1:0]       write_data,
+  input  logic                          capture_valid,
+  input  logic [5:0]                    capture_row,
+  input  logic                          capture_half,
   input  logic                          event_done,
   input  logic                          start_accept,
   input  logic                          read_enable,
@@ -17,7 +20,6 @@ module tile_tower_store
   output logic                          store_accumulate,
   output logic                          row_valid,
   output logic [5:0]                    row_index,
-  output logic                          row_first,
   output logic                          row_accumulate,
   output logic [TILE_COLUMNS*ET_BITS-1:0] row_et,
   output logic [TILE_ROWS*ET_BITS-1:0]  edge_column_et,
@@ -90,7 +92,6 @@ module tile_tower_store
     store_row <= read_address[5:0];
     store_accumulate <= read_accumulate & ~start_accept;
     row_index <= store_row;
-    row_first <= (store_row == 6'd0);
     row_accumulate <= store_accumulate;
   end
 
@@ -111,15 +112,15 @@ module tile_tower_store
 
   always_ff @(posedge clk) begin
     for (int r = 0; r < ROWS; r++) begin
-      if (write_valid & write_half & (write_row == 6'(r))) begin
+      if (capture_valid & capture_half & (capture_row == 6'(r))) begin
         edge_column[r] <= write_data[TOWER_BITS*7 +: ET_BITS];
       end
     end
     for (int c = 0; c < COLUMNS - 1; c++) begin
-      if (write_valid & (write_half == 1'(c / 8)) & (write_row == 6'd0)) begin
+      if (capture_valid & (capture_half == 1'(c / 8)) & (capture_row == 6'd0)) begin
         first_row[c] <= write_data[TOWER_BITS*(c % 8) +: ET_BITS];
       end
-      if (write_valid & (write_half == 1'(c / 8)) & (write_row == 6'(ROWS - 1))) begin
+      if (capture_valid & (capture_half == 1'(c / 8)) & (capture_row == 6'(ROWS - 1))) begin
         last_row[c] <= write_data[TOWER_BITS*(c % 8) +: ET_BITS];
       end
     end
