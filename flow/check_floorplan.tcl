@@ -130,14 +130,40 @@ if {$level ne "supercluster_builder"} {
     return [microns [expr {[$b yMin] - [$a yMax]}]]
   }
   set gaps [list [gap u_tile_0 u_tile_1 x] [gap u_tile_2 u_tile_3 x] [gap u_tile_0 u_tile_2 y] \
-    [gap u_tile_1 u_tile_3 y] [gap u_merger u_tile_1 y]]
+    [gap u_tile_1 u_tile_3 y] [gap u_merger u_tile_1 y] [gap u_merger u_tile_0 y]]
   set ok 1
   foreach width $gaps {
     if {$width <= 0 || $width > $rule_channel} {
       set ok 0
     }
   }
-  verdict channels $ok "tile columns, tile rows, merger to u_tile_1: $gaps um, at most $rule_channel"
+  verdict channels $ok "tile columns, tile rows, merger to the lower tiles: $gaps um, at most $rule_channel"
+
+  # Every tile pin lies on one of the two tile edges that face the centre of the block.
+  set centre_x [expr {([[[$block findInst u_tile_0] getBBox] xMax] + [[[$block findInst u_tile_1] getBBox] xMin]) / 2}]
+  set centre_y [expr {([[[$block findInst u_tile_0] getBBox] yMax] + [[[$block findInst u_tile_2] getBBox] yMin]) / 2}]
+  set away {}
+  set tile_pins 0
+  foreach name {u_tile_0 u_tile_1 u_tile_2 u_tile_3} {
+    set tile [$block findInst $name]
+    set box [$tile getBBox]
+    set facing_x [expr {abs([$box xMin] - $centre_x) < abs([$box xMax] - $centre_x) ? [$box xMin] : [$box xMax]}]
+    set facing_y [expr {abs([$box yMin] - $centre_y) < abs([$box yMax] - $centre_y) ? [$box yMin] : [$box yMax]}]
+    foreach iterm [$tile getITerms] {
+      if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+        continue
+      }
+      incr tile_pins
+      set pin [$iterm getBBox]
+      if {[$pin xMin] > $facing_x || [$pin xMax] < $facing_x} {
+        if {[$pin yMin] > $facing_y || [$pin yMax] < $facing_y} {
+          lappend away "$name/[[$iterm getMTerm] getName]"
+        }
+      }
+    }
+  }
+  verdict tile_pins_facing_centre [expr {[llength $away] == 0 && $tile_pins > 0}] \
+    "$tile_pins tile pins on the edges facing the centre of the block; away: [llength $away] [lrange $away 0 3]"
 }
 
 # PIN SIDES
@@ -158,11 +184,10 @@ proc pin_centre {name} {
 
 switch $level {
   cluster_tile {
-    set side_rules {xchg_eta_* east xchg_phi_* north xchg_diag_* north clk north feed_* south cfg_* south
-      cluster_* south scan_* south rst_n south tile_index* south}
+    set side_rules {xchg_eta_* east * north}
   }
   cluster_merger {
-    set side_rules {cluster_* north cfg_* west rb_* west out_* west clk west rst_n west scan_* south}
+    set side_rules {cluster_* north cfg_* west rb_* west out_* west rst_n west clk south scan_* south}
   }
   supercluster_builder {
     set side_rules {* south}
@@ -192,6 +217,24 @@ verdict pin_sides [expr {[llength $misplaced] == 0 && $counted == $signal_pins}]
   "$counted of $signal_pins pins by side; wrong: [lrange $misplaced 0 5]"
 
 if {$level eq "cluster_tile"} {
+  # West to east on the north edge: scan, row exchange, feed and cluster, corner exchange.
+  proc pin_span {names} {
+    set xs [lmap name $names {lindex [pin_centre $name] 0}]
+    return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]]
+  }
+  set groups [list [ports_of {scan_in scan_out scan_en}] [ports_of {xchg_phi_data_out xchg_phi_data_in}] \
+    [ports_of {feed_valid feed_done feed_event feed_row feed_half feed_data cfg_seed_threshold \
+      cfg_neighbour_threshold rst_n tile_index cluster_valid cluster_done cluster_index cluster_et cluster_eta \
+      cluster_phi cluster_event cluster_flags cluster_sweeps}] [ports_of {xchg_diag_data_out xchg_diag_data_in}]]
+  set spans [lmap group $groups {pin_span $group}]
+  set in_order 1
+  for {set index 1} {$index < [llength $spans]} {incr index} {
+    if {[lindex $spans $index 0] <= [lindex $spans [expr {$index - 1}] 1]} {
+      set in_order 0
+    }
+  }
+  verdict pin_order $in_order "north edge west to east: scan, row exchange, feed and cluster, corner exchange: [lmap span $spans {format %.1f-%.1f {*}$span}] um"
+
   set corner_x [microns [$die xMax]]
   set corner_y [microns [$die yMax]]
   set far {}
@@ -205,7 +248,7 @@ if {$level eq "cluster_tile"} {
 }
 if {$level eq "supercluster_builder"} {
   set lanes [ports_of {tower_data tower_valid tower_sof sc_data sc_valid sc_last sc_readback sb_ready \
-    sb_framing_error sb_packet_error sb_seed_overflow sb_partial_overflow sb_sc_overflow sb_sweep_limit rst_n}]
+    sb_framing_error sb_packet_error sb_seed_overflow sb_sc_overflow sb_sweep_limit rst_n}]
   set previous -1.0
   set ordered 1
   foreach name $lanes {
@@ -220,8 +263,10 @@ if {$level eq "supercluster_builder"} {
   verdict lane_order [expr {$ordered && $clock_x > $previous && abs($clock_x - $middle) < 1.0}] \
     [format "%d lane pins west to east from tower_data\[0\], clk at %.2f um of %.2f" [llength $lanes] $clock_x $middle]
 
-  # Repair may have buffered a port, so the partition is looked for behind buffers too.
-  proc partition_behind {net} {
+  # Repair may have buffered a port, so the partition is looked for behind buffers too: from a
+  # scan_in port along the loads, from a scan_out port back along the drivers. A functional load
+  # beside a chain's end does not count.
+  proc partition_behind {net direction} {
     set nets [list $net]
     set seen {}
     while {[llength $nets] > 0} {
@@ -232,16 +277,16 @@ if {$level eq "supercluster_builder"} {
       }
       lappend seen $net
       foreach iterm [$net getITerms] {
+        if {($direction eq "loads" && ![$iterm isInputSignal]) || ($direction eq "drivers" && ![$iterm isOutputSignal])} {
+          continue
+        }
         set inst [$iterm getInst]
         if {[[$inst getMaster] isBlock]} {
           return [$inst getName]
         }
         if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-          foreach other [$inst getITerms] {
-            if {[$other getNet] ne "NULL" && [[$other getMTerm] getSigType] eq "SIGNAL"} {
-              lappend nets [$other getNet]
-            }
-          }
+          set next [expr {$direction eq "loads" ? "Y" : "A"}]
+          lappend nets [[$inst findITerm $next] getNet]
         }
       }
     }
@@ -252,7 +297,7 @@ if {$level eq "supercluster_builder"} {
   set first_lane [lindex [pin_centre [lindex $lanes 0]] 0]
   foreach name [concat [port_bits scan_in] [port_bits scan_out]] {
     set x [lindex [pin_centre $name] 0]
-    set owner [partition_behind [[$block findBTerm $name] getNet]]
+    set owner [partition_behind [[$block findBTerm $name] getNet] [expr {[string match scan_in* $name] ? "loads" : "drivers"}]]
     set west [expr {$owner in {u_tile_0 u_tile_2 own}}]
     if {($west && $x >= $first_lane) || (!$west && $x <= $clock_x)} {
       lappend wrong_end "$name:$owner"
@@ -310,6 +355,11 @@ proc next_in_chain {net} {
   return [list none ""]
 }
 
+proc box_gap {a b} {
+  return [microns [expr {abs(([$a xMin] + [$a xMax]) / 2 - ([$b xMin] + [$b xMax]) / 2)
+    + abs(([$a yMin] + [$a yMax]) / 2 - ([$b yMin] + [$b yMax]) / 2)}]]
+}
+
 set scan_flops 0
 foreach inst [$block getInsts] {
   if {[string match SDF* [[$inst getMaster] getName]]} {
@@ -332,6 +382,9 @@ foreach name [port_bits scan_in] {
     lassign [next_in_chain $net] kind item
     if {$kind eq "flop"} {
       incr length
+      if {$length == 1} {
+        set first $item
+      }
       set last $item
       set net [[$item findITerm QN] getNet]
       if {$length > $scan_flops} {
@@ -340,12 +393,11 @@ foreach name [port_bits scan_in] {
       continue
     }
     if {$kind eq "port"} {
-      set box [$last getBBox]
-      set pin [$item getBBox]
-      set gap [microns [expr {abs(([$box xMin] + [$box xMax]) / 2 - ([$pin xMin] + [$pin xMax]) / 2)
-        + abs(([$box yMin] + [$box yMax]) / 2 - ([$pin yMin] + [$pin yMax]) / 2)}]]
-      if {$gap > $scan_end_distance} {
-        lappend far_ends [format "%s %.1f um" [$item getName] $gap]
+      foreach flop [list $first $last] bterm [list [$block findBTerm $name] $item] {
+        set gap [box_gap [$flop getBBox] [$bterm getBBox]]
+        if {$gap > $scan_end_distance} {
+          lappend far_ends [format "%s %.1f um" [$bterm getName] $gap]
+        }
       }
     } else {
       lappend broken $name
@@ -360,7 +412,7 @@ set longest [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] : 0}]
 verdict scan_chains [expr {$chains == $scan_chains && $longest <= $rule_chain_length && $stitched == $scan_flops && [llength $broken] == 0}] \
   "$chains chains ($scan_chain_constant($level) $scan_chains), longest $longest (rule $rule_chain_length), $stitched of $scan_flops scan flops, broken: [lrange $broken 0 3]"
 verdict scan_chain_ends [expr {[llength $far_ends] == 0 && $chains > 0}] \
-  "last flops within $scan_end_distance um of their scan_out pins; far: [lrange $far_ends 0 3]"
+  "first and last flops within $scan_end_distance um of their scan_in and scan_out pins; far: [llength $far_ends] [lrange $far_ends 0 3]"
 
 set scan_enable [[$block findBTerm scan_en] getNet]
 set widest 0

@@ -1,13 +1,26 @@
 # PIN PLAN
 # The tile is drawn in its local frame (u_tile_0, R0): column 15 faces east, rows 0 and 35 leave
-# on the north edge, and the south edge faces the top's region and the merger.
+# on the north edge. The north edge faces the central channel in every orientation, so it takes
+# every pin that the top wires, and the south edge has none. From west to east: the scan pins,
+# which the top's scan ports at the die's ends face, the row exchange, then the feed and the
+# cluster pins, whose wires run to the centre of the block, and the corner exchange with clk at
+# the north-east corner, which is the centre.
+set north_slots [interleave [port_bits scan_in] [port_bits scan_out]]
+lappend north_slots scan_en {*}[blanks 4]
+
 set phi_words [expr {[llength [port_bits xchg_phi_data_out]] / 16}]
 set phi_columns [expr {$phi_words / 2}]
-set north_slots [exchange_pairs phi {valid kind change}]
-lappend north_slots {*}[blanks 2]
+lappend north_slots {*}[exchange_pairs phi {valid kind change}] {*}[blanks 2]
 for {set column 0} {$column < $phi_columns} {incr column} {
   lappend north_slots {*}[exchange_word phi $column] {*}[exchange_word phi [expr {$phi_columns + $column}]]
 }
+
+lappend north_slots {*}[blanks 4] rst_n {*}[port_bits tile_index]
+lappend north_slots {*}[ports_of {cfg_seed_threshold cfg_neighbour_threshold}]
+lappend north_slots {*}[ports_of {feed_valid feed_done feed_event feed_row feed_half feed_data}] {*}[blanks 4]
+lappend north_slots {*}[ports_of {cluster_valid cluster_done cluster_index cluster_et cluster_eta cluster_phi \
+  cluster_event cluster_flags cluster_sweeps}]
+
 lappend north_slots {*}[blanks 2] {*}[exchange_pairs diag {valid kind change}]
 lappend north_slots {*}[exchange_word diag 0] {*}[exchange_word diag 1]
 lappend north_slots {*}[blanks $clock_pin_gap] clk {*}[blanks $clock_pin_gap]
@@ -19,16 +32,6 @@ for {set row 0} {$row < $eta_words} {incr row} {
   lappend east_slots {*}[exchange_word eta $row]
 }
 
-# Scan pins sit at the west end, which the top's scan ports face for u_tile_0 and u_tile_1, but
-# east of the SRAM column, so that flops can end the chains next to them. Feed and cluster pins
-# take the east end: mirrored or not, every tile then has them beside the central channel.
-set south_slots [interleave [port_bits scan_in] [port_bits scan_out]]
-lappend south_slots scan_en {*}[blanks 4] rst_n {*}[port_bits tile_index]
-lappend south_slots {*}[ports_of {cfg_seed_threshold cfg_neighbour_threshold}] {*}[blanks 4]
-lappend south_slots {*}[ports_of {feed_valid feed_done feed_event feed_row feed_half feed_data}] {*}[blanks 4]
-lappend south_slots {*}[ports_of {cluster_valid cluster_done cluster_index cluster_et cluster_eta cluster_phi \
-  cluster_event cluster_flags cluster_sweeps}]
-
 set horizontal_pin_layer M4
 set vertical_pin_layer M5
 set vertical_pitch [microns [[[ord::get_db_tech] findLayer $vertical_pin_layer] getPitch]]
@@ -37,7 +40,8 @@ set horizontal_pitch [microns [[[ord::get_db_tech] findLayer $horizontal_pin_lay
 # DIE SIZE
 # The four tower-store SRAMs stand in one column on the west edge (local column 0, which has no
 # neighbour and no pins). The core is at least as tall as that column and as the east pins need,
-# and at least as wide as the north pins need; otherwise it is square at the target utilization.
+# and at least as wide as the north pins need east of the column; otherwise it is square at the
+# target utilization.
 set macros [block_instances]
 set macro_area 0.0
 set stack_height 0.0
@@ -49,7 +53,9 @@ set macro_gap [expr {2 * $macro_halo_y}]
 set stack_height [expr {$stack_height + ([llength $macros] - 1) * $macro_gap}]
 set core_area [expr {($cell_area + $macro_area) / $target_utilization($level)}]
 
-set north_length [expr {[llength $north_slots] * $pin_min_tracks * $vertical_pitch + 2 * $corner_keepout}]
+set sram_width [microns [[[lindex $macros 0] getMaster] getWidth]]
+set sram_edge [expr {$core_margin + $sram_width + $macro_halo_x}]
+set north_length [expr {[llength $north_slots] * $pin_min_tracks * $vertical_pitch + $sram_edge + $corner_keepout}]
 set east_length [expr {[llength $east_slots] * $pin_min_tracks * $horizontal_pitch + 2 * $corner_keepout}]
 set core_height [expr {max(sqrt($core_area), $stack_height, $east_length - 2 * $core_margin)}]
 set core_height [snap_up $core_height $row_height]
@@ -78,7 +84,7 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
   -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
 
 # PINS
-place_pin_run $north_slots north $vertical_pin_layer $corner_keepout [expr {$die_width - $corner_keepout}]
+# The scan pins start east of the SRAM column, so that flops can begin and end the chains next
+# to them.
+place_pin_run $north_slots north $vertical_pin_layer $sram_edge [expr {$die_width - $corner_keepout}]
 place_pin_run $east_slots east $horizontal_pin_layer $corner_keepout [expr {$die_height - $corner_keepout}]
-set sram_edge [expr {$core_margin + [microns [[[lindex $macros 0] getMaster] getWidth]] + $macro_halo_x}]
-place_pin_run $south_slots south $vertical_pin_layer $sram_edge [expr {$die_width - $corner_keepout}]

@@ -13,19 +13,21 @@ set merger_width [microns [$merger_master getWidth]]
 set merger_height [microns [$merger_master getHeight]]
 
 # DIE SIZE
-# Tiles in a 2 x 2 block with one channel between columns and rows, a channel's strip north of
-# the upper tiles for the pins that their mirroring turns to the die's north edge, and a bottom
-# row that holds the merger (east) and enough of the top's own region (west) for its logic.
+# Tiles in a 2 x 2 block with one channel between columns and rows, and a bottom row under them
+# that holds the merger against the east edge and the top's own logic west of it, above a strip
+# along the south edge for the wires and registers next to the pins. Every tile pin faces the
+# central channel, so the upper tiles need no strip at the die's north edge.
 set south_strip [expr {$channel_width / 2}]
 set die_width [expr {2 * $core_margin + 2 * $tile_width + $channel_width}]
-set partition_area [expr {4 * $tile_width * $tile_height + $merger_width * $merger_height}]
 set own_area [expr {$cell_area / $target_utilization($level)}]
-set bottom_height [expr {max($merger_height + $south_strip,
-  ($own_area + $partition_area) / $die_width - 3 * $channel_width - 2 * $tile_height)}]
+set own_width [expr {$die_width - 2 * $core_margin - $merger_width - 2 * $partition_halo}]
+set row_height_needed [expr {$own_width > 0 ? $own_area / $own_width : $merger_height}]
+set bottom_height [expr {$south_strip + max($merger_height, $row_height_needed)}]
 set bottom_height [snap_up $bottom_height $row_height]
-set die_height [expr {$bottom_height + 3 * $channel_width + 2 * $tile_height}]
+set die_height [expr {2 * $core_margin + $bottom_height + 2 * $channel_width + 2 * $tile_height}]
 set die_height [snap_up $die_height $row_height]
-puts [format "top: die %.2f x %.2f um, bottom row %.2f um, own cells %.0f um2" $die_width $die_height $bottom_height $cell_area]
+puts [format "top: die %.2f x %.2f um, bottom row %.2f um, own region %.2f um wide, own cells %.0f um2" \
+  $die_width $die_height $bottom_height $own_width $cell_area]
 
 initialize_floorplan -site $site_name -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
@@ -35,14 +37,15 @@ source $platform_dir/openRoad/make_tracks.tcl
 # Orientations follow the tiles' local coordinates: u_tile_1 mirrors in eta, u_tile_2 in phi.
 set west_x $core_margin
 set east_x [expr {$core_margin + $tile_width + $channel_width}]
-set lower_y [expr {$bottom_height + $channel_width}]
+set merger_y [expr {$core_margin + $bottom_height - $merger_height}]
+set lower_y [expr {$core_margin + $bottom_height + $channel_width}]
 set upper_y [expr {$lower_y + $tile_height + $channel_width}]
 place_macro -macro_name u_tile_0 -location [list $west_x $lower_y] -orientation R0
 place_macro -macro_name u_tile_1 -location [list $east_x $lower_y] -orientation MY
 place_macro -macro_name u_tile_2 -location [list $west_x $upper_y] -orientation MX
 place_macro -macro_name u_tile_3 -location [list $east_x $upper_y] -orientation R180
 place_macro -macro_name u_merger -orientation R0 \
-  -location [list [expr {$die_width - $core_margin - $merger_width}] [expr {$bottom_height - $merger_height}]]
+  -location [list [expr {$die_width - $core_margin - $merger_width}] $merger_y]
 foreach partition [block_instances] {
   $partition setPlacementStatus FIRM
   set box [$partition getBBox]
@@ -103,7 +106,7 @@ set east_scan [concat [scan_slots u_merger] [scan_slots u_tile_1] [scan_slots u_
 set lanes [ports_of {tower_data tower_valid tower_sof}]
 lappend lanes {*}[blanks 4] {*}[ports_of {sc_data sc_valid sc_last sc_readback}]
 lappend lanes {*}[blanks 4] {*}[ports_of {sb_ready sb_framing_error sb_packet_error sb_seed_overflow \
-  sb_partial_overflow sb_sc_overflow sb_sweep_limit rst_n}]
+  sb_sc_overflow sb_sweep_limit rst_n}]
 
 set pin_layer M5
 set pitch [microns [[[ord::get_db_tech] findLayer $pin_layer] getPitch]]

@@ -51,7 +51,7 @@ $(BUILD)/$(1)/layout/3_scan_swap.odb: $(BUILD)/$(1)/layout/3_scan_swap.sha256
 	$$(call layout_run,$(1),flow/scan_swap.tcl,$$(@D)/3_scan_swap.log)
 
 $(BUILD)/$(1)/layout/4_place.sha256: $(BUILD)/$(1)/layout/3_scan_swap.odb FORCE
-	$$(call write_stamp,$$< constraints/$(1)_func.sdc flow/place.tcl flow/scan_stitch.tcl flow/feed_regions.tcl flow/pins.tcl $(LAYOUT_SCRIPTS),$(PNR_VERSION))
+	$$(call write_stamp,$$< constraints/$(1)_func.sdc flow/place.tcl flow/scan_stitch.tcl flow/scan_wires.tcl flow/pins.tcl $(LAYOUT_SCRIPTS),$(PNR_VERSION))
 
 $(BUILD)/$(1)/layout/4_place.odb: $(BUILD)/$(1)/layout/4_place.sha256
 	$$(call layout_run,$(1),flow/place.tcl,$$(@D)/4_place.log)

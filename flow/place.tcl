@@ -7,8 +7,12 @@ source $platform_dir/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* ICG* DHL* DLL* SDFL*}
 set_routing_layers -signal M2-$top_routing_layer($level) -clock M2-$top_routing_layer($level)
 
-if {$level eq "supercluster_builder" && $upper_feed_fences} {
-  source $flow_dir/feed_regions.tcl
+# SCAN PORT MARGIN
+# The top's wires between its scan ports and a partition's scan pins are the longest of the
+# design, so repair holds the partition's part of those paths under its budget by a margin.
+if {$level ne "supercluster_builder"} {
+  set_input_delay {*}[at_mean_arrival clk] -max $scan_port_repair_delay [get_ports scan_in*]
+  set_output_delay {*}[at_mean_arrival clk] -max $scan_port_repair_delay [get_ports scan_out*]
 }
 
 # GLOBAL PLACEMENT
@@ -18,27 +22,35 @@ puts "time: global placement [expr {[clock seconds] - $stage_start}] s"
 
 # SCAN STITCH
 source $flow_dir/scan_stitch.tcl
+if {$level eq "supercluster_builder"} {
+  source $flow_dir/scan_wires.tcl
+}
 connect_supplies
 detailed_placement
 
 # REPAIR
-# The chains' last flops are locked, so that repair does not move them away from their ports.
-foreach flop $last_flops {
+# The chains' end flops are locked, so that repair does not move them away from their ports.
+foreach flop $end_flops {
   $flop setPlacementStatus LOCKED
 }
+# Slew and load limits are held with a margin, and wide nets are split, because the first global
+# route makes the far ends of a wide net slower than the placement's estimate.
+set_max_fanout $repair_max_fanout [current_design]
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
-foreach flop $last_flops {
+foreach flop $end_flops {
   $flop setPlacementStatus PLACED
 }
 check_placement
 puts "time: repair and detailed placement [expr {[clock seconds] - $stage_start}] s"
 
 # REPORTS
+# Against the constraints as written, without the scan port margin
+read_sdc $::env(SDC)
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns

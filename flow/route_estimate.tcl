@@ -12,4 +12,5 @@ global_route -allow_congestion -congestion_report_file $layout_dir/5_route_estim
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_tns
+report_worst_slack -min
 report_checks -path_delay max -group_path_count 1000 -format end > $layout_dir/5_route_estimate_ends.rpt

@@ -88,11 +88,11 @@ if {$length_limit > $scan_chain_limit} {
 }
 
 # CHAIN ENDS
-# scan_out is timed in func, so each chain ends on the free flop nearest its output port.
+# scan_out and scan_in are timed in func, so each chain starts and ends on the free flops nearest
+# its two ports.
 set taken [dict create]
-set last_flops {}
-foreach chain $chains {
-  set port [centre [[lindex $chain 1] getBBox]]
+proc nearest_free_flop {port} {
+  global flops flop_positions taken
   set best ""
   foreach flop $flops position $flop_positions {
     if {[dict exists $taken $flop]} {
@@ -105,28 +105,38 @@ foreach chain $chains {
     }
   }
   dict set taken $best 1
-  lappend last_flops $best
+  return $best
 }
 
-# A last flop further from its port than the scan rule allows is drawn towards it; legalization
+set last_flops {}
+set first_flops {}
+foreach chain $chains {
+  lappend last_flops [nearest_free_flop [centre [[lindex $chain 1] getBBox]]]
+  lappend first_flops [nearest_free_flop [centre [[lindex $chain 0] getBBox]]]
+}
+
+# An end flop further from its port than the scan rule allows is drawn towards it; legalization
 # and repair follow.
 set pull_distance [dbu [expr {0.5 * $scan_end_distance}]]
 set pulled 0
-foreach chain $chains last $last_flops {
-  set port [centre [[lindex $chain 1] getBBox]]
-  set box [$last getBBox]
-  set position [centre $box]
-  set gap [distance $port $position]
-  if {$gap > [dbu $scan_end_distance]} {
-    set scale [expr {double($pull_distance) / $gap}]
-    set x [expr {[lindex $port 0] + round(([lindex $position 0] - [lindex $port 0]) * $scale) - [$box dx] / 2}]
-    set y [expr {[lindex $port 1] + round(([lindex $position 1] - [lindex $port 1]) * $scale) - [$box dy] / 2}]
-    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$box dx])}]
-    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$box dy])}]
-    $last setLocation $x $y
-    incr pulled
+foreach chain $chains last $last_flops first $first_flops {
+  foreach flop [list $first $last] bterm [list [lindex $chain 0] [lindex $chain 1]] {
+    set port [centre [$bterm getBBox]]
+    set box [$flop getBBox]
+    set position [centre $box]
+    set gap [distance $port $position]
+    if {$gap > [dbu $scan_end_distance]} {
+      set scale [expr {double($pull_distance) / $gap}]
+      set x [expr {[lindex $port 0] + round(([lindex $position 0] - [lindex $port 0]) * $scale) - [$box dx] / 2}]
+      set y [expr {[lindex $port 1] + round(([lindex $position 1] - [lindex $port 1]) * $scale) - [$box dy] / 2}]
+      set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$box dx])}]
+      set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$box dy])}]
+      $flop setLocation $x $y
+      incr pulled
+    }
   }
 }
+set end_flops [concat $first_flops $last_flops]
 
 # CHAIN BODIES
 set body {}
@@ -180,7 +190,7 @@ set per_chain [expr {[llength $order] / [llength $chains]}]
 set longer [expr {[llength $order] % [llength $chains]}]
 set start 0
 set lengths {}
-foreach chain $chains last $last_flops {
+foreach chain $chains first $first_flops last $last_flops {
   set count [expr {$per_chain + ([llength $lengths] < $longer ? 1 : 0)}]
   set segment [lrange $order $start [expr {$start + $count - 1}]]
   incr start $count
@@ -189,7 +199,7 @@ foreach chain $chains last $last_flops {
       [distance [dict get $position_of [lindex $segment end]] $end_position]} {
     set segment [lreverse $segment]
   }
-  lappend segment $last
+  set segment [concat [list $first] $segment [list $last]]
   set previous [net_of [lindex $chain 0]]
   foreach flop $segment {
     [$flop findITerm SI] connect $previous
@@ -213,7 +223,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "scan stitch: [llength $flops] flops in [llength $chains] chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths], $pulled last flops drawn towards their ports"
+puts "scan stitch: [llength $flops] flops in [llength $chains] chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths], $pulled end flops drawn towards their ports"
 
 # SCAN ENABLE TREE
 # In func scan_en is held by case analysis, so repair leaves its net alone: the tree is built

@@ -34,11 +34,15 @@ array set scan_chain_constant {
   cluster_merger        SCAN_CHAINS_MERGER
   supercluster_builder  SCAN_CHAINS_TOP
 }
-set scan_end_distance  20.0   ;# a chain's last flop to its scan_out pin
+set scan_end_distance  20.0   ;# a chain's end flops to their scan pins
+set scan_port_repair_delay 500.0  ;# ps, a partition's scan port budget of 400 held 100 tighter at repair
+set scan_wire_buffer   BUFx12f_ASAP7_75t_SL   ;# on the top's wires between scan ports and tiles
 set scan_en_leaf_fanout 24
 set scan_en_tree_fanout 12
 
 # PLACEMENT
 set placement_density  0.70
-set upper_feed_fences  1      ;# fence the upper tiles' feed registers between the tile rows
 set utilization_growth 0.10   ;# repair at placement may add this much to the start
+set repair_slew_margin 20     ;# percent of each slew limit kept in hand
+set repair_cap_margin  10     ;# percent of each load limit kept in hand
+set repair_max_fanout  32

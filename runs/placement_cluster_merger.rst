@@ -1,46 +1,43 @@
 Placement of cluster_merger
 ===========================
 
-We ran the merger from its synthesized netlist (32,454 cells, 11,818 flops, netlist sha256 ba3955139a6a) with
-``make layout-cluster_merger``, on 4 threads, on 2026-12-23, at SS with ``constraints/cluster_merger_func.sdc`` and ideal
-clocks.
+We placed the merger from its synthesized netlist (32,429 cells, 11,818 flops, netlist sha256 e56d0f9f6cb6, with
+``out_data`` 63 bits wide) with ``make layout-cluster_merger route-estimate-cluster_merger``, on 4 threads, on
+2026-12-23, at SS with ``constraints/cluster_merger_func.sdc``, scan flops in, and ideal clocks.
 
-The merger is as wide as a tile, since it lies under u_tile_1, so its core is 153.68 x 79.65 um at 56.0%. The
-calibration SRAM stands on the east edge, unmirrored, with its pins facing west into the logic.
+The merger now lies in the bottom row under both lower tiles, against the die's east edge. It is as low as the
+calibration SRAM allows. The SRAM is 42.0 um tall, so the core is 46.44 um tall and, at 56%, 263.41 um wide. The
+whole span under the tiles (323.4 um) would need a core 37.8 um tall. Cluster pins sit at the middle of the north
+edge, under the central channel, with u_tile_0 and u_tile_2 west of the middle and u_tile_3 and u_tile_1 east of it,
+each tile's bits in the order in which its wires leave the centre. The table requests, readback and output stream
+cross the west edge to the top's own logic, ``clk`` faces the root on the south edge, and the scan pins sit at the
+east end of the south edge, west of the SRAM.
 
-====================================== ================= =================
-Figure                                 placed            first global route
-====================================== ================= =================
-worst setup slack (SS)                 +15.5 ps          +13.9 ps
-total negative slack                   0                 0
-utilization (cells, taps, SRAM)        57.4%
-placed instances                       35,100
-overflow                                                 none reported
-====================================== ================= =================
+==================================== ================= ================= =================
+Figure                               before            slew margin       wide nets
+==================================== ================= ================= =================
+netlist                              ba3955139a6a      e56d0f9f6cb6      e56d0f9f6cb6
+core                                 153.68 x 79.65 um 263.41 x 46.44 um 263.41 x 46.44 um
+worst setup slack, placed            +15.5 ps          +24.7 ps          +22.1 ps
+worst setup slack, first route       +13.9 ps          +27.8 ps          +24.4 ps
+total negative slack                 0                 0                 0
+worst hold slack, placed                                                 +23.5 ps
+overflow (gcell edges, tracks)       none              1, 1              none
+==================================== ================= ================= =================
 
-Repair inserted 374 buffers for slew and load and 432 for setup. The scan_en tree has 546 buffers in 3 levels.
+The wide, low shape did not cost timing. The repair settings are those of the tile (slew and load margins, nets of
+more than 32 loads split), and the chains start and end next to their ports as in the tile. The 36 chains hold 328 to
+329 flops.
 
-Scan
-----
+Checks
+------
 
-The first netlist's 11,801 flops in 16 chains gave 738 a chain, and ``check-floorplan`` failed it. With the 36 chains
-that the package now gives, the chains hold 328 to 329 flops, and every last flop is within 20 um of its scan_out pin.
-
-Run times
----------
-
-========================= ========
-Stage                     seconds
-========================= ========
-floorplan                 1.0
-power grid                0.8
-scan swap                 0.7
-placement and repair      9.1
-first global route        1.7
-========================= ========
+``make check-floorplan-cluster_merger`` passes with the new pin sides (``clk`` on the south edge). On the earlier
+placed DEF it fails pin sides and scan chain ends. ``signoff run signoff/cluster_merger.toml --early
+build/cluster_merger/placed.def`` gave SIGNOFF PARTIAL, with lock, placement (taps), exceptions, constrained and sdc
+passed.
 
 Not checked
 -----------
 
-No clock tree, routing, extraction or IR drop has been run. ``signoff run --early`` passed lock, placement, exceptions
-and constrained, and failed sdc for the same reason as the tile: the merger's limits list no port budgets.
+No clock tree, routing, extraction or IR drop has been run.

@@ -1,77 +1,90 @@
 Placement of supercluster_builder
 =================================
 
-We placed the top from its synthesized netlist (3,562 cells of its own, 1,359 flops, netlist sha256 22050ddaa649) with
-the placed tiles and merger as abstracts (``make abstract-cluster_tile abstract-cluster_merger layout-supercluster_builder``),
-on 4 threads, on 2026-12-23, at SS with ``constraints/supercluster_builder_func.sdc`` and ideal clocks. The abstracts
-are the placed partitions, so their port timing has no clock tree and no routed wire yet.
+We placed the top from its synthesized netlist (3,555 cells of its own, 1,357 flops, netlist sha256 4d184d23382b,
+``FEED_STAGES`` = 1, ``sc_data[63]`` tied low) with the placed tile (a0e741c87f85) and merger (e56d0f9f6cb6) as
+abstracts, by ``make layout-supercluster_builder route-estimate-supercluster_builder``, on 4 threads, on 2026-12-23,
+at SS with ``constraints/supercluster_builder_func.sdc``, scan flops in, and ideal clocks. The abstracts are placed
+partitions, so their port timing has no clock tree and no routed wire yet.
 
-The die is 332.75 x 442.53 um. The tiles stand in a 2 x 2 block with channels of 11.89 um between columns and rows,
-u_tile_0 R0, u_tile_1 MY, u_tile_2 MX and u_tile_3 R180, with an 11.88 um strip north of the upper tiles. The merger
-sits under u_tile_1, 11.89 um below it, and the bottom row is 89.91 um tall, set by the merger. The top's own cells
-fill 4.8% of the core outside the partitions.
+Cause of the earlier miss
+-------------------------
 
-====================================== ================= =================
-Figure                                 placed            first global route
-====================================== ================= =================
-worst setup slack (SS)                 -361.1 ps         -382.9 ps
-total negative slack                   -63.8 ns          -60.4 ns
-overflow                                                 4,217 gcells, 4,207 of them in the upper central channel
-====================================== ================= =================
+In the earlier layout the mirrored u_tile_2 and u_tile_3 had their feed, cluster and scan pins on the die's north
+edge, 350 to 440 um from the top's region and the scan ports. The scan paths have no register, and the worst missed
+by 361 ps at placement. Fencing the upper tiles' feed registers in the channel between the tile rows closed the feed
+but overflowed the first global route there (4,217 gcells).
 
-Failing endpoints at placement, by group:
+Fix
+---
 
-============================== ========= ============
-Endpoints                      count     worst (ps)
-============================== ========= ============
-u_tile_3/scan_in               56        -361.1
-u_tile_2/scan_in               56        -358.3
-scan_out ports                 112       -322.9
-u_reset.tile_rst_n/SI          1         -51.4
-u_tile_0/scan_in               1         -1.6
-============================== ========= ============
+- Every tile pin that the top wires is now on the tile's north edge, which faces the central channel in every
+  orientation. The feeds of all four tiles reach the centre of the block on mirror-symmetric paths, and the feed
+  registers need no fence (the fence script is gone).
+- The upper tiles need no strip at the die's north edge, and the merger spans the bottom row east of the top's own
+  logic, as low as its SRAM allows. The die shrank from 332.75 x 442.53 um to 327.67 x 396.90 um (11.7% less area).
+  The bottom row is 56.70 um tall, with a 5.94 um strip along the south edge for the ingest and the wires to the pins.
+- The partitions' chains start and end next to their scan pins. The tile's ``scan_in`` setup is about 31 ps (up to
+  181 ps before), and on the worst ``scan_out`` path its arc is 125 ps (174 ps before).
+- Each of the 448 wires between a scan port and a tile gets two BUFx12f buffers, kept from repair, in the channel
+  under the lower tiles and in the central channel beside the tile pin. The wire between them crosses a lower tile on
+  M7, the only layer free there. In the first global route's guides 85% of the length of these wires is on M7.
 
-Cause
------
+Runs
+----
 
-The tiles are one hardened block, so the mirrored u_tile_2 and u_tile_3 have their south edge, with the feed, cluster
-and scan pins, on the die's north edge, about 350 um from the top's region and 440 um from the scan ports on the
-south edge. Scan has no register on that path, so neither the 350 ps scan budget in ``func`` nor the tiles' input
-budget on scan_in can be met there. The same run with scan ports left untimed in ``func`` reached -3.0 ps after
-placement and -7.3 ps at global route.
+==================================== ============= ============= ============= =============
+Figure                               before        pins moved    3 x BUFx16f   2 x BUFx12f
+==================================== ============= ============= ============= =============
+die (um)                             332.75 x      327.67 x      327.67 x      327.67 x
+                                     442.53        396.90        396.90        396.90
+worst setup slack, placed            -361.1 ps     -3.9 ps       -105.2 ps     +4.0 ps
+total negative slack, placed         -63.8 ns      -13.6 ps      -29.6 ns      0
+worst setup slack, first route       -382.9 ps     +5.1 ps       -106.4 ps     +18.2 ps
+total negative slack, first route    -60.4 ns      0             -24.3 ns      0
+worst hold slack, placed                                                       +2.2 ps
+overflow (gcell edges, tracks)       4,217 gcells  106, 106      124, 129      115, 118
+==================================== ============= ============= ============= =============
 
-The feed has one register stage. Placed freely, the upper tiles' feed registers went next to their pins, and the
-wire from the reorder logic missed by up to 216 ps. They are now fenced in the channel between the tile rows, under
-the pins, which closes the feed, but the logic that follows them fills the upper central channel, where the repeaters
-of the upper tiles' cluster wires stand, and global routing overflows there.
+With the pins moved and repair left to buffer the scan wires, the worst paths were the scan outputs of u_tile_3, at
+-3.9 ps placed. Repair had built the wires from BUFx2 to BUFx8 cells, and the hop over a lower tile cost up to 180 ps
+after the first route. A third strong buffer beside each port crowded 224 BUFx16f cells into each end of the strip
+along the south edge. Detailed placement pushed the ingest apart, and the path from ``u_ingest.word_valid`` to the
+feed registers missed by 105 ps. The buffers beside the ports were dropped, and BUFx12f cells proved enough.
 
-=================================== ============= ============= =====================
-Run                                 placed WNS    routed WNS    overflow
-=================================== ============= ============= =====================
-no fence                            -364.3 ps     -338.0 ps     8 gcell edges
-feed registers at the crossing      -359.7 ps     -419.6 ps     6,530 gcells
-feed registers between tile rows    -361.1 ps     -382.9 ps     4,217 gcells
-the same, scan untimed in func      -3.0 ps       -7.3 ps       4,336 gcells
-=================================== ============= ============= =====================
+Scan paths in the final layout, worst slack by group:
 
-Run times
----------
+====================================== ============ ============
+Endpoints                              placed       first route
+====================================== ============ ============
+``scan_out`` ports                     +4.0 ps      +47.5 ps
+tile ``scan_in`` pins                  +70.6 ps     +89.6 ps
+merger ``scan_in`` pins                +237.2 ps    +236.5 ps
+====================================== ============ ============
 
-========================= ========
-Stage                     seconds
-========================= ========
-abstracts, tile (3 views) 13.0
-abstracts, merger         7.4
-floorplan                 1.2
-power grid                1.3
-scan swap                 1.0
-placement and repair      6.4
-first global route        11.2
-========================= ========
+The feed needs no second register stage. The tile feed pins have 283 ps to spare after the first route. The worst
+path of the final first route runs from the ingest to the feed registers of u_tile_1 and u_tile_3 near the centre
+(``u_feed.data_stage``), at +18.2 ps. A second stage near the centre would split that 340 um path, if the clock tree
+or detailed routing takes more than that. The merger's cluster inputs have +32.8 ps and the exchange inputs +67.2 ps
+after the first route.
+
+The overflow lies where the feed and cluster wires of u_tile_0 and u_tile_2 turn from the column channel into the
+row channel (x 150 to 160 um, y 220 to 230 um), by 1 to 3 tracks an edge, and the router reports free tracks next to
+every overflowed edge.
+
+Checks
+------
+
+``make check-floorplan-supercluster_builder`` passes, with a new check that every tile pin lies on a tile edge facing
+the centre of the block (10,400 pins) and the merger's gap to both lower tiles. The scan port check now follows a
+port's drivers or loads alone. It had counted a chain end's functional load in the merger as the chain's owner. On
+the earlier placed DEF and abstracts the check fails the tile pin sides (1,344 pins away from the centre) and the
+scan chain ends. ``signoff run signoff/supercluster_builder.toml --early build/supercluster_builder/placed.def`` gave
+SIGNOFF PARTIAL, with lock, placement (taps), exceptions, constrained and sdc passed. Constrained no longer fails
+on the merger's bit 63, which is gone.
 
 Not checked
 -----------
 
-``signoff run --early`` passed lock, placement, exceptions and sdc, and failed constrained
-on one endpoint, u_output_stage.merger_data[63], whose input from the merger's out_data[63] has no arc in the merger's
-view (the bit is constant in the merger). No clock tree, routing or IR drop has been run at the top.
+No clock tree, detailed routing, extraction or IR drop has been run at the top, and the abstracts hold no routed
+wire of the partitions.
