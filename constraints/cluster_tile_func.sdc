@@ -1,0 +1,60 @@
+# CLOCK
+create_clock -name clk -period 693 [get_ports clk]
+set_clock_uncertainty -setup 21 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [get_clocks clk]
+}
+
+# SCAN ENABLE
+# Held low so that functional and capture paths are timed at 693 ps and the shift paths are left to the shift mode.
+set_case_analysis 0 [get_ports scan_en]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The tower store has a typical view only, so it gets 10%.
+set typical_only [get_lib_cells -quiet */fakeregfile_128x64]
+if {[llength $typical_only]} {
+  set_timing_derate -early 0.90 -cell_delay $typical_only
+  set_timing_derate -late 1.10 -cell_delay $typical_only
+}
+
+# DRIVERS AND LOADS
+# Timing views are written with NO_DRIVING_CELL=1, because the driver names a cell of the slow library.
+if {![info exists ::env(NO_DRIVING_CELL)] || !$::env(NO_DRIVING_CELL)} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 10 [all_outputs]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# feed and configuration from the top
+set from_top [get_ports {tile_index* feed_* cfg_*}]
+set_input_delay {*}$outside -max 400 $from_top
+set_input_delay {*}$outside -min 30 $from_top
+
+# exchange links
+set_input_delay {*}$outside -max 400 [get_ports xchg_*_in*]
+set_input_delay {*}$outside -min 30 [get_ports xchg_*_in*]
+set_output_delay {*}$outside -max 400 [get_ports xchg_*_out*]
+set_output_delay {*}$outside -min 0 [get_ports xchg_*_out*]
+
+# clusters to the merger
+set_output_delay {*}$outside -max 400 [get_ports cluster_*]
+set_output_delay {*}$outside -min 0 [get_ports cluster_*]
+
+# reset
+set_input_delay {*}$outside -max 400 [get_ports rst_n]
+set_input_delay {*}$outside -min 30 [get_ports rst_n]
+
+# scan ports
+set_input_delay {*}$outside -max 400 [get_ports {scan_en scan_in*}]
+set_input_delay {*}$outside -min 30 [get_ports {scan_en scan_in*}]
+set_output_delay {*}$outside -max 400 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
