@@ -1,0 +1,37 @@
+# SYNTHESIS
+SYNTH_EXE := gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_VERSION := $(shell $(SYNTH_EXE) --version 2>/dev/null)
+
+# Price of leakage in the threshold mix, 0.04 by default. Raise it for a level whose SLVT share passes 35%.
+SYNTH_LEAK_PRICE_cluster_tile ?= 0.04
+SYNTH_LEAK_PRICE_cluster_merger ?= 0.04
+SYNTH_LEAK_PRICE_supercluster_builder ?= 0.04
+
+# $(call synth_settings,LEVEL): what decides the netlist beside the sources (threads do not)
+synth_settings = $(SYNTH_VERSION) leak_price=$(SYNTH_LEAK_PRICE_$(1))
+
+# $(call synth_command,LEVEL,OUT_DIR)
+synth_command = SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE_$(1)) $(SYNTH_EXE) $(SYNTH_SCRIPT) $(1) $(RTL_DIR) $(2) $(THREADS)
+
+# $(call synth_lint_command,TOP,MODELS,SOURCES)
+synth_lint_command = $(SYNTH_EXE) lint --top $(1) $(addprefix --ours ,$(2)) --threads $(THREADS) $(3)
+
+# PLACE AND ROUTE
+# The flow runs the router in place of openroad; the layout scripts keep to OpenROAD's commands.
+PNR_EXE := /usr/local/bin/laypnr
+PNR_VERSION := $(shell $(PNR_EXE) -version 2>/dev/null)
+
+# SIMULATION
+SIM_EXE := poppy
+SIM_VERSION := $(shell $(SIM_EXE) --version 2>/dev/null)
+
+# $(call sim_command,FILE_LIST,TOP,SEED)
+sim_command = $(SIM_EXE) sim -f $(1) --top $(2) --seed $(3)
+
+# EQUIVALENCE
+EQUIV_EXE := eqcheck
+EQUIV_VERSION := $(shell $(EQUIV_EXE) --version 2>/dev/null)
+
+# $(call equiv_command,JOB_FILE)
+equiv_command = $(EQUIV_EXE) --config $(1) --threads $(THREADS)
