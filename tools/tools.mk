@@ -29,6 +29,10 @@ SIM_VERSION := $(shell $(SIM_EXE) --version 2>/dev/null)
 # $(call sim_command,FILE_LIST,TOP,SEED)
 sim_command = $(SIM_EXE) sim -f $(1) --top $(2) --seed $(3)
 
+# $(call check_sim_command,FILE_LIST,TOP,SEED): the project's own checks, four-state from X, with the cells'
+# timing blocks off and at most THREADS threads
+check_sim_command = $(call sim_command,$(1),$(2),$(3)) -nospecify --threads $(THREADS) --build-threads $(THREADS)
+
 # EQUIVALENCE
 EQUIV_EXE := eqcheck
 EQUIV_VERSION := $(shell $(EQUIV_EXE) --version 2>/dev/null)
