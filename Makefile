@@ -120,3 +120,86 @@ $(foreach level,$(LEVELS),$(eval $(call picture_rules,$(level))))
 
 .PHONY: pictures
 pictures: $(foreach level,$(LEVELS),doc/pictures/$(level)_placed.png)
+
+# OWN CHECKS
+# Simulations that the sign-off command does not run: the outputs after a short reset from an unknown start,
+# a shift through every scan chain of each placed level, and the latency of the boundary exchange. Each bench
+# prints one PASS or FAIL line, and a run that ends without its PASS line fails.
+CHECK_DIR := $(BUILD)/checks
+CHECK_SEED ?= 1
+CHECK_RTL_FILES = $(abspath $(RTL_SOURCES) $(MACRO_MODELS) $(CELL_MODELS))
+
+# $(call run_check,DIR,TOP,TAG,PLUSARGS): simulate DIR/files.f into DIR/sim.log
+define run_check
+	@$(call check_sim_command,$(1)/files.f,$(2),$(CHECK_SEED)) $(4) > $(1)/sim.log 2>&1; status=$$?; \
+	  grep '^$(3)' $(1)/sim.log; \
+	  if [ $$status -ne 0 ] || ! grep -q '^$(3) PASS' $(1)/sim.log; then \
+	    tail -n 25 $(1)/sim.log; echo "$(3) did not pass, see $(1)/sim.log"; exit 1; \
+	  fi
+endef
+
+.PHONY: check-reset-x check-exchange-latency check-scan-shift-all
+check-reset-x:
+	@rm -rf $(CHECK_DIR)/reset_x && mkdir -p $(CHECK_DIR)/reset_x
+	@printf '%s\n' $(CHECK_RTL_FILES) $(abspath tests/reset_x/reset_x_tb.sv) > $(CHECK_DIR)/reset_x/files.f
+	$(call run_check,$(CHECK_DIR)/reset_x,reset_x_tb,RESET-X)
+
+check-exchange-latency:
+	@rm -rf $(CHECK_DIR)/exchange_latency && mkdir -p $(CHECK_DIR)/exchange_latency
+	@printf '%s\n' $(CHECK_RTL_FILES) $(abspath tests/exchange_latency/link_probe.sv \
+	  tests/exchange_latency/exchange_latency_tb.sv) > $(CHECK_DIR)/exchange_latency/files.f
+	$(call run_check,$(CHECK_DIR)/exchange_latency,exchange_latency_tb,EXCHANGE-LATENCY)
+
+# SCAN SHIFT
+# The kit models only its RVT cells. The LVT and SLVT cells have the same functions, so each model file is
+# copied once for each of them with the names changed and without the primitives, which the RVT files define.
+# The copies are made again in every run, so that a missing kit fails the check.
+KIT_CELL_MODELS := $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)) \
+  $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v)
+SCAN_CELL_DIR := $(CHECK_DIR)/cells
+# A netlist to shift in place of the one written from the database, for a trial of the check itself
+SCAN_SHIFT_NETLIST ?=
+scan_stubs_supercluster_builder := cluster_tile cluster_merger
+
+$(SCAN_CELL_DIR)/cells.f: FORCE
+	@[ -n "$(strip $(KIT_CELL_MODELS))" ] || { echo "no cell models in $(FLOW_HOME)/platforms/asap7"; exit 1; }
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@for model in $(KIT_CELL_MODELS); do \
+	  echo $$model >> $@.new; \
+	  for vt in $(filter-out R,$(LAYOUT_VTS)); do \
+	    copy=$(abspath $(@D))/$$(basename $$model .v)_$$vt.v; \
+	    awk '/^primitive/ {skip = 1} !skip {print} /^endprimitive/ {skip = 0}' $$model \
+	      | sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" > $$copy; \
+	    echo $$copy >> $@.new; \
+	  done; \
+	done
+	@mv $@.new $@
+
+# The netlist and the chain table come from the placed database. At the top the partitions are empty
+# modules, so only the top's own chains are shifted there.
+define scan_shift_rules
+$(BUILD)/$(1)/scan/$(1).v: $(BUILD)/$(1)/layout/4_place.odb tests/scan_shift/chains.tcl
+	@mkdir -p $$(@D)
+	@$$(call layout_env,$(1)) SCAN_DIR=$$(@D) $(PNR_EXE) -exit tests/scan_shift/chains.tcl > $$(@D)/chains.log 2>&1 \
+	  || { rm -f $$@; tail -n 25 $$(@D)/chains.log; exit 1; }
+	@grep '^scan trace' $$(@D)/chains.log
+
+.PHONY: check-scan-shift-$(1)
+check-scan-shift-$(1): $(BUILD)/$(1)/scan/$(1).v $(if $(scan_stubs_$(1)),$(BUILD)/$(1)/scan/partition_stubs.sv) \
+  $(SCAN_CELL_DIR)/cells.f
+	@{ cat $(SCAN_CELL_DIR)/cells.f; \
+	  printf '%s\n' $(abspath $(foreach m,$(layout_macros_$(1)),tb/macros/$(m).sv) \
+	    $(if $(scan_stubs_$(1)),$(RTL_DIR)/supercluster_pkg.sv $(BUILD)/$(1)/scan/partition_stubs.sv) \
+	    $(or $(SCAN_SHIFT_NETLIST),$(BUILD)/$(1)/scan/$(1).v) $(BUILD)/$(1)/scan/scan_ports.sv \
+	    tests/scan_shift/scan_shift_tb.sv); } > $(BUILD)/$(1)/scan/files.f
+	$$(call run_check,$(BUILD)/$(1)/scan,scan_shift_tb,SCAN-SHIFT,+chains=$(abspath $(BUILD)/$(1)/scan/chains.tsv))
+endef
+$(foreach level,$(LEVELS),$(eval $(call scan_shift_rules,$(level))))
+
+# Each partition's port list from its RTL, with no body
+$(BUILD)/supercluster_builder/scan/partition_stubs.sv: \
+  $(foreach p,$(scan_stubs_supercluster_builder),$(RTL_DIR)/$(p).sv)
+	@mkdir -p $(@D)
+	@for file in $^; do sed -n '/^module/,/^);/p' $$file; echo endmodule; done > $@
+
+check-scan-shift-all: $(addprefix check-scan-shift-,$(LEVELS))
