@@ -272,12 +272,14 @@ def case_config():
     stim.read(TARGET_CONTROL, 0, 4)
     stim.idle(140)
 
-    # whole window table, upper bits ignored
-    stim.load_window([rng.randrange(1 << 32) for _ in range(64)])
-    stim.read(TARGET_WINDOW, 0, 32)
-    stim.idle(READ_SPACING)
-    stim.read(TARGET_WINDOW, 32, 32)
-    stim.idle(READ_SPACING)
+    # whole window table, then its complement, so that every entry bit reads back as one and as zero
+    pattern = [rng.randrange(1 << 32) for _ in range(64)]
+    for table in (pattern, [value ^ 0xFFFFFFFF for value in pattern]):
+        stim.load_window(table)
+        stim.read(TARGET_WINDOW, 0, 32)
+        stim.idle(READ_SPACING)
+        stim.read(TARGET_WINDOW, 32, 32)
+        stim.idle(READ_SPACING)
 
     # whole calibration table, read back partly between events below
     stim.load_calibration(varied_calibration(rng))
@@ -390,6 +392,97 @@ def label_tiles(result):
     return reach
 
 
+# SEED INDEX ROTATION
+# Step k puts seed i of every tile at local column (3i + k) mod 16, so that steps 0 to 15 give every seed
+# index every column. The seeds lie in rows 1 to 16 or 19 to 34, in the other half of the tile from one
+# step to the next and from the eta neighbour. Each tile's seeds form three superclusters through the
+# windows of ROTATION_WINDOW, led by seeds 2, 8 and 13, so a seed reported at its previous position
+# changes the output. Each step draws its ETs from its own seed and is the same event in every case.
+# Base seed 11032 was picked because its ETs also set the a & b term of group 2, bit 3, at level 4 of the
+# merger's carry-save tree, in two events of each case, which random ETs do in about one event in ten.
+ROTATION_WINDOW = (40, [0x2F] * 8 + [0x3F] * 8)
+
+
+def rotation_event(step):
+    rng = random.Random(11032 + step)
+    towers = blank()
+    for tile in range(4):
+        base = 1 if (step + (0, 1, 1, 0)[tile]) % 2 == 0 else 19
+        members = rng.sample(range(20, 256), 16)
+        for index in range(16):
+            if index == 2:
+                et = rng.randint(520, 1000)
+            elif index in (8, 13):
+                et = rng.randint(260, 500)
+            else:
+                et = members[index]
+            eta, phi = model.to_global(tile, (3 * index + step) % 16, base + index)
+            put(towers, eta, phi, et)
+    return towers
+
+
+def window_after(window, address, values):
+    table = list(window)
+    table[address:address + len(values)] = values
+    return table
+
+
+def outcome(clusters, window):
+    superclusters, overflow = model.merge(clusters, window)
+    return sorted((sc.raw, sc.eta, sc.phi, sc.size) for sc in superclusters), overflow
+
+
+# Clusters of the events with a window whose output would stay the same if their seed position were the
+# one that the same slot held in the event before.
+def stale_positions_hidden(results, windows):
+    last = {}
+    hidden = []
+    for number, result in enumerate(results):
+        window = windows[number]
+        if window is not None:
+            reference = outcome(result.clusters, window)
+            for cluster in result.clusters:
+                stale = last.get((cluster.tile, cluster.index))
+                moved = [model.Cluster(other.tile, other.index, other.et, *stale) if other is cluster else other
+                         for other in result.clusters] if stale else None
+                if moved is None or outcome(moved, window) == reference:
+                    hidden.append((number, cluster.tile, cluster.index))
+        for tile, report in enumerate(result.tiles):
+            for index, position in enumerate(report.seed_positions[:model.SEEDS_KEPT]):
+                last[(tile, index)] = position
+    return hidden
+
+
+def rotation_columns(results):
+    columns = set()
+    for result in results:
+        for tile, report in enumerate(result.tiles):
+            for index, (eta, phi) in enumerate(report.seed_positions[:model.SEEDS_KEPT]):
+                columns.add((tile, index, model.to_local(eta, phi)[1]))
+    return columns
+
+
+# The first event repeats the step before the first of steps, so that every step follows the one before it.
+def add_rotation(stim, results, last_sof, window, steps, register):
+    events = [rotation_event(step) for step in [(steps[0] - 1) % 16] + list(steps)]
+    rotated = window_after(window, *ROTATION_WINDOW)
+    seed, neighbour = register & 0x3FF, (register >> 16) & 0x3FF
+    added = [model.process_event(towers, seed, neighbour, rotated) for towers in events]
+    columns = rotation_columns(added[1:])
+    check(columns == {(t, i, (3 * i + s) % 16) for t in range(4) for i in range(16) for s in steps},
+          "every seed index of every tile at local columns 3i + %d to 3i + %d" % (steps[0], steps[-1]))
+    check(all(sorted(sc.size for sc in result.superclusters) == [5] * 8 + [6] * 4 and not result.flags
+              for result in added),
+          "rotation events give 12 superclusters of 5 or 6 clusters each")
+    hidden = stale_positions_hidden(results + added, [None] * (len(results) + 1) + [rotated] * len(steps))
+    check(not hidden, "every seed position of the rotation events shows in the output %s" % hidden)
+    stim.idle(4)
+    stim.write(TARGET_WINDOW, *ROTATION_WINDOW)
+    start = last_sof + model.EVENT_PERIOD
+    for k, towers in enumerate(events):
+        stim.event(towers, sof=start + k * model.EVENT_PERIOD)
+
+
 def chain(towers, eta, phi, step, length, peak=500):
     put(towers, eta, phi, peak)
     for k in range(1, length + 1):
@@ -398,7 +491,8 @@ def chain(towers, eta, phi, step, length, peak=500):
 
 def case_edges():
     rng = random.Random(3003)
-    stim = Stimulus("edges", "seeds and clusters at tile edges, the centre corner, the phi wrap and plateaus")
+    stim = Stimulus("edges", "seeds and clusters at tile edges, the centre corner, the phi wrap and plateaus, "
+                                "seed indices rotated over the columns")
     register = thresholds(10, 3)
     window = [0x21] * 64
     preamble(stim, rng, register, window)
@@ -476,14 +570,16 @@ def case_edges():
 
     start = stim.cycle
     for k, towers in enumerate(events):
-        stim.event(towers, sof=start + k * model.EVENT_PERIOD)
+        last = stim.event(towers, sof=start + k * model.EVENT_PERIOD)
+    add_rotation(stim, results, last, window, range(8, 16), register)
     stim.finish()
     return stim
 
 
 def case_busy():
     rng = random.Random(4004)
-    stim = Stimulus("busy", "16 seeds in one tile with clusters across its edges, seed overflow, equal seed indices from two neighbours")
+    stim = Stimulus("busy", "16 seeds in one tile with clusters across its edges, seed overflow, equal seed indices "
+                               "from two neighbours, seed indices rotated over the columns")
     register = thresholds(10, 3)
     window = [0x21] * 64
     preamble(stim, rng, register, window)
@@ -541,7 +637,8 @@ def case_busy():
 
     start = stim.cycle
     for k, towers in enumerate(events):
-        stim.event(towers, sof=start + k * model.EVENT_PERIOD)
+        last = stim.event(towers, sof=start + k * model.EVENT_PERIOD)
+    add_rotation(stim, results, last, window, range(0, 8), register)
     stim.idle(model.EVENT_FLIGHT + 10)
     stim.read(TARGET_CONTROL, 1, 1)
     stim.finish(300)
