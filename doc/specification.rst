@@ -337,7 +337,10 @@ supercluster lanes, sideband, ``clk``, with scan ports at both ends, each chain'
 
 Placement matches the local coordinates: u_tile_0 R0, u_tile_1 MY, u_tile_2 MX, u_tile_3 R180. Every exchange pin
 (column 15, rows 0 and 35, both corners) and the tile's clock pin sit on the tile's own north and east edges, which face the
-centre of the 2 x 2 block. Row 0 lies at the far side of the quadrant, so the tile carries its row-0 and wrap-corner labels
+centre of the 2 x 2 block. The eta exchange is on the east edge, and every other pin that the top wires (feed,
+configuration, reset, clusters and scan) is on the north edge, so the four feeds meet at the centre on mirror-symmetric
+paths in every orientation. The merger spans the bottom row east of the top's own logic, with its cluster pins at the
+middle of its north edge and its clock pin on its south edge, towards the root. Row 0 lies at the far side of the quadrant, so the tile carries its row-0 and wrap-corner labels
 to those pins through its own registers. Partitions start at 62% utilization (the merger, which is bound by wiring, at 56%),
 and the plain channels between partitions are at most 12 um wide. The partition sizes, recomputed from synthesis, and the
 die size are in doc/integration.rst.
