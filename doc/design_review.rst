@@ -69,7 +69,7 @@ runs of the top testbench (tb/README.rst). Severity is critical, major, minor, o
      - Phi-wrap pins do not face the centre: row 0 of tile 0 and row 0 of tile 2 are 246 um apart.
      - Every exchange pin sits on the tile's inner edges, and the tile carries row 0 and the wrap corners to them through
        its own registers.
-     - Pin-side check of the floorplan check; the exchange latency of the specification in every bench run.
+     - Pin-side check of ``make check-floorplan-all``; ``make check-exchange-latency`` (2 cycles on every link, limit 4).
    * - 10
      - none
      - The locked partition limits carry no port or latency budgets.
