@@ -230,6 +230,6 @@ Port                           Dir   Width   Function
 ============================== ===== ======= ===================================================================
 
 The merger starts an event when all four ``cluster_done`` bits have been seen. It sends one read response for each read
-request, in request order; window reads answer in the cycle after the request, and calibration reads when the FIFO
-reaches them. The top issues a read only when the previous read has been answered. An event's ``out_`` words leave in
-consecutive cycles.
+request, in request order; window reads answer three cycles after the request (``rb_valid`` is high in cycle t + 3 for
+a request in cycle t), and calibration reads when the FIFO reaches them. The top issues a read only when the previous
+read has been answered. An event's ``out_`` words leave in consecutive cycles.

@@ -87,11 +87,21 @@ module cluster_merger
   // TABLE REQUESTS
   logic window_write;
   logic window_read;
+  logic window_answer;
   logic table_push;
 
   assign window_write = cfg_req_valid_q && cfg_req_write_q && !cfg_req_table_q;
   assign window_read = cfg_req_valid_q && !cfg_req_write_q && !cfg_req_table_q;
   assign table_push = cfg_req_valid_q && cfg_req_table_q;
+
+  // The window table's read data is registered once inside, so its answer waits a cycle.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      window_answer <= 1'b0;
+    end else begin
+      window_answer <= window_read;
+    end
+  end
 
   // COLLECTION
   logic [CLUSTERS-1:0][SUM_BITS-1:0] record_et;
@@ -312,7 +322,7 @@ module cluster_merger
       out_valid <= 1'b0;
       out_last <= 1'b0;
     end else begin
-      rb_valid <= window_read || table_read_valid;
+      rb_valid <= window_answer || table_read_valid;
       out_valid <= word_valid;
       out_last <= word_last;
     end

@@ -48,7 +48,23 @@ module merger_window_table
     assign pending[entry] = entry_q;
   end
 
-  assign read_data = pending[read_address];
+  // READBACK
+  // The read address is decoded into a register ahead of the select, because the 64-way select decoded in
+  // the cycle of the request missed the clock. The table is read a cycle later, and requests come one a
+  // cycle, so no write lands between the request and the read.
+  logic [WINDOW_ENTRIES-1:0] read_entry;
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < WINDOW_ENTRIES; entry++)
+      read_entry[entry] <= read_address == 6'(entry);
+  end
+
+  always_comb begin
+    read_data = '0;
+    for (int entry = 0; entry < WINDOW_ENTRIES; entry++)
+      if (read_entry[entry])
+        read_data = read_data | pending[entry];
+  end
 
   // EVENT COPIES
   for (genvar copy = 0; copy < COPIES; copy++) begin : g_copy

@@ -23,11 +23,11 @@ module tile_accumulator
   localparam int COLUMNS = TILE_COLUMNS;
   localparam int SLOTS = SEEDS_PER_TILE;
   localparam int LINKS = 3;
-  localparam int QUAD = 4;
-  localparam int QUADS = COLUMNS / QUAD;
+  localparam int GROUP = 8;
+  localparam int GROUPS = COLUMNS / GROUP;
   localparam int INDEX_BITS = $clog2(SLOTS);
   localparam int ID_BITS = 2 + INDEX_BITS;
-  localparam int QUAD_SUM_BITS = ET_BITS + $clog2(QUAD);
+  localparam int GROUP_SUM_BITS = ET_BITS + $clog2(GROUP);
   localparam int RECORD_BITS = INDEX_BITS + SUM_BITS;
   localparam int PARTIAL_BITS = ET_BITS + $clog2(COLUMNS * TILE_ROWS);  // a whole tile at full scale
 
@@ -88,39 +88,36 @@ module tile_accumulator
     end
   end
 
-  // SAME LABEL WITHIN A QUAD
-  // The ET of one slot is summed over each group of four columns ahead of the
+  // SAME LABEL WITHIN A GROUP
+  // The ET of one slot is summed over each group of eight columns ahead of the
   // slots, and a slot selects only the first column of its id in each group.
-  // This gives every slot four terms instead of sixteen.
-  logic [COLUMNS-1:0][QUAD-1:0]    quad_same;   // a later column of the quad has this id
-  logic [COLUMNS-1:0]              quad_first;
+  // This gives every slot two terms instead of sixteen.
+  logic [COLUMNS-1:0][GROUP-1:0]   group_same;   // a later column of the group has this id
+  logic [COLUMNS-1:0]              group_first;
 
   always_comb begin
     for (int c = 0; c < COLUMNS; c++) begin
-      quad_same[c] = '0;
-      quad_first[c] = column_present[c];
+      group_same[c] = '0;
+      group_first[c] = column_present[c];
     end
     for (int c = 0; c < COLUMNS; c++) begin
-      for (int k = 0; k < QUAD; k++) begin
+      for (int k = 0; k < GROUP; k++) begin
         int other;
-        other = c - c % QUAD + k;
+        other = c - c % GROUP + k;
         if (other > c)
-          quad_same[c][k] = column_present[c]
-                         && column_present[other]
-                         && (column_id[c] == column_id[other]);
-        if (other < c && quad_same[other][c % QUAD])
-          quad_first[c] = 1'b0;
+          group_same[c][k] = column_present[c]
+                          && column_present[other]
+                          && (column_id[c] == column_id[other]);
+        if (other < c && group_same[other][c % GROUP])
+          group_first[c] = 1'b0;
       end
     end
   end
 
   // DECODE REGISTERS
-  // Each column registers the ET of every later column of its quad with the
-  // same id, masked, so that the quad sum starts from registers.
   logic                            decode_valid;
   logic [COLUMNS-1:0]              decode_first;
   logic [COLUMNS-1:0][ID_BITS-1:0] decode_id;
-  logic [COLUMNS-1:0][QUAD-1:0][ET_BITS-1:0] decode_operand;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -130,67 +127,83 @@ module tile_accumulator
   end
 
   always_ff @(posedge clk) begin
-    decode_first <= quad_first;
+    decode_first <= group_first;
     decode_id <= column_id;
-    for (int c = 0; c < COLUMNS; c++)
-      for (int k = 0; k < QUAD; k++) begin
-        int other;
-        other = c - c % QUAD + k;
-        if (other == c || quad_same[c][k])
-          decode_operand[c][k] <= in_et[ET_BITS*other +: ET_BITS];
-        else
-          decode_operand[c][k] <= '0;
-      end
   end
 
-  // QUAD SUMS
-  // Column c adds its own ET and that of every later column of its quad with
-  // the same id.
-  logic [COLUMNS-1:0][QUAD_SUM_BITS-1:0] quad_sum;
+  // GROUP SUMS
+  // Column c takes its own ET and, masked, that of every later column of its
+  // group with the same id, and registers their sum for the slots. Only later
+  // columns are operands, so the last columns of a group have narrower sums.
+  logic [COLUMNS-1:0][GROUP_SUM_BITS-1:0] select_group_sum;
 
-  always_comb begin
-    for (int c = 0; c < COLUMNS; c++) begin
-      quad_sum[c] = '0;
-      for (int k = 0; k < QUAD; k++)
-        quad_sum[c] = quad_sum[c] + QUAD_SUM_BITS'(decode_operand[c][k]);
+  for (genvar c = 0; c < COLUMNS; c++) begin : g_column
+    localparam int OPERANDS = GROUP - c % GROUP;
+    localparam int WIDTH = ET_BITS + $clog2(OPERANDS);
+
+    logic [OPERANDS-1:0][ET_BITS-1:0] operand;
+    logic [WIDTH-1:0]                 sum;
+    logic [WIDTH-1:0]                 select_sum;
+
+    always_ff @(posedge clk) begin
+      for (int k = 0; k < OPERANDS; k++)
+        if (k == 0 || group_same[c][c % GROUP + k])
+          operand[k] <= in_et[ET_BITS*(c + k) +: ET_BITS];
+        else
+          operand[k] <= '0;
     end
+
+    always_comb begin
+      sum = '0;
+      for (int k = 0; k < OPERANDS; k++)
+        sum = sum + WIDTH'(operand[k]);
+    end
+
+    always_ff @(posedge clk) begin
+      select_sum <= sum;
+    end
+
+    assign select_group_sum[c] = GROUP_SUM_BITS'(select_sum);
   end
 
   // SELECTION REGISTERS
-  // The link field and the index are registered one-hot, so that a slot selects
-  // a column by a single AND of the two.
-  logic [COLUMNS-1:0][LINKS:0]     select_link;   // bit 0 own, bit k + 1 link k
-  logic [COLUMNS-1:0][SLOTS-1:0]   select_index;
-  logic [COLUMNS-1:0][QUAD_SUM_BITS-1:0] select_quad_sum;
+  // Every slot registers its own one-hot choice of columns, so that a select
+  // drives the terms of one slot only and the choice costs a single AND ahead
+  // of the slot update.
+  logic [COLUMNS-1:0][LINKS:0]             column_link;   // bit 0 own, bit k + 1 link k
+  logic [COLUMNS-1:0][SLOTS-1:0]           column_index;
+  logic [(LINKS+1)*SLOTS-1:0][COLUMNS-1:0] slot_select;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      select_link <= '0;
-    else
-      for (int c = 0; c < COLUMNS; c++)
-        for (int r = 0; r <= LINKS; r++)
-          select_link[c][r] <= decode_valid && decode_first[c] && (decode_id[c][ID_BITS-1 -: 2] == 2'(r));
+  always_comb begin
+    for (int c = 0; c < COLUMNS; c++) begin
+      for (int r = 0; r <= LINKS; r++)
+        column_link[c][r] = decode_valid && decode_first[c] && (decode_id[c][ID_BITS-1 -: 2] == 2'(r));
+      for (int i = 0; i < SLOTS; i++)
+        column_index[c][i] = decode_id[c][INDEX_BITS-1:0] == INDEX_BITS'(i);
+    end
   end
 
   always_ff @(posedge clk) begin
-    for (int c = 0; c < COLUMNS; c++)
-      for (int i = 0; i < SLOTS; i++)
-        select_index[c][i] <= decode_id[c][INDEX_BITS-1:0] == INDEX_BITS'(i);
-    select_quad_sum <= quad_sum;
+    if (!rst_n)
+      slot_select <= '0;
+    else
+      for (int j = 0; j < (LINKS + 1) * SLOTS; j++)
+        for (int c = 0; c < COLUMNS; c++)
+          slot_select[j][c] <= column_link[c][j / SLOTS] && column_index[c][j % SLOTS];
   end
 
   // GROUP TERMS
   // Slot j takes the towers of id j. At most one column of a group is selected
   // for a slot, so an OR picks its sum.
-  logic [(LINKS+1)*SLOTS-1:0][QUADS-1:0][QUAD_SUM_BITS-1:0] slot_term;
+  logic [(LINKS+1)*SLOTS-1:0][GROUPS-1:0][GROUP_SUM_BITS-1:0] slot_term;
 
   always_comb begin
     for (int j = 0; j < (LINKS + 1) * SLOTS; j++) begin
-      for (int g = 0; g < QUADS; g++) begin
+      for (int g = 0; g < GROUPS; g++) begin
         slot_term[j][g] = '0;
-        for (int k = 0; k < QUAD; k++)
-          if (select_link[QUAD*g + k][j / SLOTS] && select_index[QUAD*g + k][j % SLOTS])
-            slot_term[j][g] = slot_term[j][g] | select_quad_sum[QUAD*g + k];
+        for (int k = 0; k < GROUP; k++)
+          if (slot_select[j][GROUP*g + k])
+            slot_term[j][g] = slot_term[j][g] | select_group_sum[GROUP*g + k];
       end
     end
   end
@@ -216,17 +229,19 @@ module tile_accumulator
 
   // OWN SLOTS
   // Records arrive at least seven cycles after rows_done, when the row terms
-  // are zero, so record k joins group term k through an OR and the three links
-  // are added by the same carry-save update as the rows. The pair of each slot
-  // is added into a register every cycle, which gives the sums one cycle later.
-  logic [SLOTS-1:0][QUADS-1:0][SUM_BITS-1:0] own_term;
+  // are zero, so the records of links 0 and 1 join the two group terms through
+  // an OR, and that of link 2 is a third term, which the slot adds to its
+  // stored pair ahead of the rows. The pair of each slot is added into a
+  // register every cycle, which gives the sums one cycle later.
+  logic [SLOTS-1:0][LINKS-1:0][SUM_BITS-1:0] own_term;
   logic [SLOTS-1:0][SUM_BITS-1:0]  own_sum;
   logic [SLOTS-1:0][SUM_BITS-1:0]  own_carry;
   logic [SLOTS-1:0][SUM_BITS-1:0]  own_total;
 
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
-      for (int g = 0; g < QUADS; g++)
+      own_term[i] = '0;
+      for (int g = 0; g < GROUPS; g++)
         own_term[i][g] = SUM_BITS'(slot_term[i][g]);
       for (int k = 0; k < LINKS; k++)
         if (record_select[k][i])
@@ -236,6 +251,7 @@ module tile_accumulator
 
   for (genvar i = 0; i < SLOTS; i++) begin : g_own
     tile_accumulator_slot #(
+      .TERMS(LINKS),
       .TERM_BITS(SUM_BITS),
       .WIDTH(SUM_BITS)
     ) u_own (
@@ -261,7 +277,8 @@ module tile_accumulator
   for (genvar k = 0; k < LINKS; k++) begin : g_link
     for (genvar i = 0; i < SLOTS; i++) begin : g_partial
       tile_accumulator_slot #(
-        .TERM_BITS(QUAD_SUM_BITS),
+        .TERMS(GROUPS),
+        .TERM_BITS(GROUP_SUM_BITS),
         .WIDTH(PARTIAL_BITS)
       ) u_partial (
         .clk(clk),

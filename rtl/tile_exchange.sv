@@ -80,6 +80,7 @@ module tile_exchange
   logic [2:0]                    link_valid;
   logic [2:0][1:0]               link_kind;
   logic                          link_change;
+  logic [2:0]                    change_out;    // one register a pin, as the pins lie on two edges
   logic [ROWS*LABEL_BITS-1:0]    eta_data;
   logic [2*COLUMNS*LABEL_BITS-1:0] phi_data;
   logic [2*LABEL_BITS-1:0]       diag_data;
@@ -89,15 +90,18 @@ module tile_exchange
       link_valid <= '0;
       link_kind <= '0;
       link_change <= 1'b0;
+      change_out <= '0;
     end else begin
       if (et_round) begin
         link_valid <= 3'b111;
         link_kind <= {3{KIND_ET}};
         link_change <= 1'b0;
+        change_out <= '0;
       end else if (label_round) begin
         link_valid <= 3'b111;
         link_kind <= {3{KIND_LABELS}};
         link_change <= seed_round | own_change;
+        change_out <= {3{seed_round | own_change}};
       end else begin
         link_valid <= partial_valid_out;
         for (int k = 0; k < 3; k++) begin
@@ -137,9 +141,9 @@ module tile_exchange
   assign xchg_eta_kind_out = link_kind[0];
   assign xchg_phi_kind_out = link_kind[1];
   assign xchg_diag_kind_out = link_kind[2];
-  assign xchg_eta_change_out = link_change;
-  assign xchg_phi_change_out = link_change;
-  assign xchg_diag_change_out = link_change;
+  assign xchg_eta_change_out = change_out[0];
+  assign xchg_phi_change_out = change_out[1];
+  assign xchg_diag_change_out = change_out[2];
   assign xchg_eta_data_out = eta_data;
   assign xchg_phi_data_out = phi_data;
   assign xchg_diag_data_out = diag_data;
