@@ -36,6 +36,19 @@ check_sim_command = $(call sim_command,$(1),$(2),$(3)) -nospecify --threads $(TH
 # EQUIVALENCE
 EQUIV_EXE := eqcheck
 EQUIV_VERSION := $(shell $(EQUIV_EXE) --version 2>/dev/null)
+EQUIV_SCRIPT := tools/equiv.py
 
-# $(call equiv_command,JOB_FILE)
-equiv_command = $(EQUIV_EXE) --config $(1) --threads $(THREADS)
+# Wall-clock budget of one level's check in seconds. A run that ends without an answer fails.
+EQUIV_BUDGET_S ?= 300
+
+# Functions only, so one corner serves. Every threshold flavour is read because the netlists mix them.
+EQUIV_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+EQUIV_CELL_LIBS = $(foreach vt,RVT LVT SLVT,$(addprefix $(EQUIV_LIB_DIR)/asap7sc7p5t_,INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  SIMPLE_$(vt)_SS_nldm_211120.lib.gz AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
+  SEQ_$(vt)_SS_nldm_220123.lib))
+
+# $(call equiv_command,LEVEL,WORK_DIR,NETLIST,STAGES_DIR,MACROS,BOXES,CLOCKS,HELD_INPUTS,REMOVED_OUTPUTS,SOURCES)
+equiv_command = python3 $(EQUIV_SCRIPT) --level $(1) --work $(2) --netlist $(3) --stages $(4) \
+  $(addprefix --lib ,$(EQUIV_CELL_LIBS) $(foreach macro,$(5),$(EQUIV_LIB_DIR)/$(macro).lib)) $(addprefix --box ,$(6)) \
+  $(addprefix --clock ,$(7)) $(addprefix --hold ,$(8)) $(addprefix --remove-port ,$(9)) \
+  --budget $(EQUIV_BUDGET_S) --threads $(THREADS) --synth-exe $(SYNTH_EXE) --equiv-exe $(EQUIV_EXE) $(10)
