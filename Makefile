@@ -203,3 +203,25 @@ $(BUILD)/supercluster_builder/scan/partition_stubs.sv: \
 	@for file in $^; do sed -n '/^module/,/^);/p' $$file; echo endmodule; done > $@
 
 check-scan-shift-all: $(addprefix check-scan-shift-,$(LEVELS))
+
+# EQUIVALENCE
+# Each level's final netlist against its RTL, with the SRAMs and, at the top, the partitions compared at their pins.
+# Scan is held off, and the scan outputs are taken off both sides because the RTL ties them to zero.
+EQUIV_CLOCKS := clk
+EQUIV_HELD_INPUTS := scan_en=0
+EQUIV_REMOVED_OUTPUTS := scan_out
+equiv_boxes_supercluster_builder := cluster_tile cluster_merger
+
+# $(call equiv_level,LEVEL): the stages of synthesis guide the search, and nothing in them is taken on trust
+equiv_level = $(call equiv_command,$(1),$(BUILD)/$(1)/equiv,$(BUILD)/$(1)/final/$(1).v,$(BUILD)/$(1)/synth/stages, \
+  $(layout_macros_$(1)),$(equiv_boxes_$(1)),$(EQUIV_CLOCKS),$(EQUIV_HELD_INPUTS),$(EQUIV_REMOVED_OUTPUTS),$(RTL_SOURCES))
+
+define equiv_rules
+.PHONY: equiv-$(1)
+equiv-$(1):
+	@$$(call equiv_level,$(1))
+endef
+$(foreach level,$(LEVELS),$(eval $(call equiv_rules,$(level))))
+
+.PHONY: equiv-all
+equiv-all: $(addprefix equiv-,$(LEVELS))
