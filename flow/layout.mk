@@ -104,3 +104,70 @@ $(foreach level,cluster_tile cluster_merger,$(eval $(call abstract_targets,$(lev
 layout: layout-$(LEVEL)
 layout-all: $(addprefix layout-,$(LEVELS))
 check-floorplan-all: $(addprefix check-floorplan-,$(LEVELS))
+
+# CLOCK TREE, ROUTING AND FINISH
+# These stages follow placement and are never needed by the targets above. The top's stages read
+# the partitions' views of their routed layouts.
+ROUTE_SCRIPTS := flow/corners.tcl $(LAYOUT_SCRIPTS)
+KLAYOUT ?= klayout
+layout_routed_views_cluster_tile :=
+layout_routed_views_cluster_merger :=
+layout_routed_views_supercluster_builder := $(foreach p,cluster_tile cluster_merger,$(BUILD)/$(p)/abstract_routed/$(p).lef \
+  $(BUILD)/$(p)/abstract_routed/$(p)_insertion.txt $(foreach c,SS TT FF,$(BUILD)/$(p)/abstract_routed/$(p)_$(c).lib))
+layout_gds_blocks_cluster_tile :=
+layout_gds_blocks_cluster_merger :=
+layout_gds_blocks_supercluster_builder := $(foreach p,cluster_tile cluster_merger,$(BUILD)/$(p)/final/$(p).gds)
+
+define route_rules
+$(BUILD)/$(1)/layout/5_cts.sha256: $(BUILD)/$(1)/layout/4_place.odb $(layout_routed_views_$(1)) FORCE
+	$$(call write_stamp,$$< $(layout_routed_views_$(1)) constraints/$(1)_func.sdc flow/cts.tcl $(ROUTE_SCRIPTS),$(PNR_VERSION))
+
+$(BUILD)/$(1)/layout/5_cts.odb: $(BUILD)/$(1)/layout/5_cts.sha256
+	$$(call layout_run,$(1),flow/cts.tcl,$$(@D)/5_cts.log)
+
+$(BUILD)/$(1)/layout/6_route.sha256: $(BUILD)/$(1)/layout/5_cts.odb FORCE
+	$$(call write_stamp,$$< constraints/$(1)_func.sdc flow/route.tcl $(ROUTE_SCRIPTS),$(PNR_VERSION))
+
+$(BUILD)/$(1)/layout/6_route.odb: $(BUILD)/$(1)/layout/6_route.sha256
+	$$(call layout_run,$(1),flow/route.tcl,$$(@D)/6_route.log)
+
+$(BUILD)/$(1)/layout/7_final.sha256: $(BUILD)/$(1)/layout/6_route.odb FORCE
+	$$(call write_stamp,$$< flow/finish.tcl $(ROUTE_SCRIPTS),$(PNR_VERSION))
+
+$(BUILD)/$(1)/final/$(1).def: $(BUILD)/$(1)/layout/7_final.sha256
+	$$(call layout_env,$(1)) FINAL_DIR=$(BUILD)/$(1)/final $(PNR_EXE) -exit flow/finish.tcl \
+	  > $(BUILD)/$(1)/layout/7_final.log 2>&1 || { tail -n 30 $(BUILD)/$(1)/layout/7_final.log; exit 1; }
+
+$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/$(1).def flow/merge_gds.py $(layout_gds_blocks_$(1))
+	$(KLAYOUT) -zz -rd design_def=$$< -rd platform=$(LAYOUT_PLATFORM) -rd vts="$(LAYOUT_VTS)" -rd macros="$(layout_macros_$(1))" \
+	  -rd blocks="$(foreach p,$(filter-out $(1),$(if $(layout_gds_blocks_$(1)),cluster_tile cluster_merger)),$(p):$(BUILD)/$(p)/abstract_routed/$(p).lef:$(BUILD)/$(p)/final/$(p).gds)" \
+	  -rd allow_empty='fake.*' -rd out=$$@ -r flow/merge_gds.py > $(BUILD)/$(1)/layout/7_gds.log 2>&1 \
+	  || { rm -f $$@; tail -n 30 $(BUILD)/$(1)/layout/7_gds.log; exit 1; }
+
+.PHONY: cts-$(1) route-$(1) final-$(1)
+cts-$(1): $(BUILD)/$(1)/layout/5_cts.odb
+route-$(1): $(BUILD)/$(1)/layout/6_route.odb
+final-$(1): $(BUILD)/$(1)/final/$(1).gds
+endef
+$(foreach level,$(LEVELS),$(eval $(call route_rules,$(level))))
+
+# ROUTED ABSTRACTS
+# As the placed ones, from the final layout with extracted wires, one corner a session.
+define routed_abstract_rules
+$(BUILD)/$(1)/abstract_routed/$(1)_$(2).lib: $(BUILD)/$(1)/final/$(1).def flow/abstract_routed.tcl flow/corners.tcl constraints/$(1)_func.sdc
+	$$(call layout_env,$(1)) CORNER=$(2) ABSTRACT_DIR=$$(@D) ABSTRACT_SDC=constraints/$(1)_func.sdc NO_DRIVING_CELL=1 \
+	  FINAL_DIR=$(BUILD)/$(1)/final $(PNR_EXE) -exit flow/abstract_routed.tcl > $(BUILD)/$(1)/layout/abstract_routed_$(2).log 2>&1 \
+	  || { tail -n 30 $(BUILD)/$(1)/layout/abstract_routed_$(2).log; exit 1; }
+endef
+$(foreach level,cluster_tile cluster_merger,$(foreach corner,SS TT FF,$(eval $(call routed_abstract_rules,$(level),$(corner)))))
+
+define routed_abstract_targets
+$(BUILD)/$(1)/abstract_routed/$(1).lef $(BUILD)/$(1)/abstract_routed/$(1)_insertion.txt: $(BUILD)/$(1)/abstract_routed/$(1)_SS.lib ;
+
+.PHONY: abstract-routed-$(1)
+abstract-routed-$(1): $(foreach corner,SS TT FF,$(BUILD)/$(1)/abstract_routed/$(1)_$(corner).lib)
+endef
+$(foreach level,cluster_tile cluster_merger,$(eval $(call routed_abstract_targets,$(level))))
+
+.PHONY: final-all
+final-all: $(addprefix final-,$(LEVELS))

@@ -46,3 +46,33 @@ set utilization_growth 0.10   ;# repair at placement may add this much to the st
 set repair_slew_margin 20     ;# percent of each slew limit kept in hand
 set repair_cap_margin  10     ;# percent of each load limit kept in hand
 set repair_max_fanout  32
+
+# CLOCK TREE
+set clock_wire_layer   M5
+set clock_buffers      {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_root_buffer  BUFx16f_ASAP7_75t_SL
+set clock_gate_cell    ICGx4_ASAP7_75t_SL
+set sram_clock_pins    {rclk wclk clk}
+set sram_clock_buffer  BUFx12f_ASAP7_75t_SL
+set partition_clock_buffer BUFx4_ASAP7_75t_SL
+set partition_clock_tolerance 10   ;# ps, a partition's mean arrival may lead the top's registers by this much
+set partition_clock_buffers_most 8
+
+# TIMING REPAIR
+set setup_margin       25     ;# ps, global routes read the tile's wide accumulator nets about 50 ps slower than placement
+set hold_margin        10     ;# ps, sign-off read the scan inputs 6 ps worse than the flow
+set hold_delay_cells   {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+set hold_buffer_limit  7.0    ;# percent of cell area
+
+# GLOBAL AND DETAILED ROUTE
+set bottom_routing_layer M2   ;# M1 carries only the cells' own pins and rails
+# Capacity kept back on each layer at global route. The north-east corner of the tile, where the
+# clock and corner exchange pins meet, overflowed by one track on 13 edges at 0.25 to 0.30.
+array set routing_adjustment {
+  M2 0.20
+  M3 0.15
+  M4 0.10
+  M5 0.10
+  M6 0.10
+  M7 0.10
+}

@@ -1,11 +1,13 @@
 Layout runs
 ===========
 
-Every layout run of the three levels, in order. Timing is at SS with the functional constraints, scan flops in and
-ideal clocks. Slack is given after placement and after the first global route (placed / routed), hold after
-placement. Overflow counts the gcell edges over their adjusted capacity and the tracks by which they exceed it,
-unless given in gcells. No run has reached detailed routing, so there is no DRC count. The netlist is given by the
-first 12 digits of its sha256. A dash marks a figure that the run did not give or that was not recorded.
+Every layout run of the three levels, in order. Timing is at SS with the functional constraints and scan flops in.
+Up to run 14 the clocks are ideal, slack is given after placement and after the first global route (placed /
+routed), and hold after placement. From run 15 on the clock tree is built, slack is given after the global route
+and on the final extracted layout (routed / final), hold at FF on the final layout, and DRC is the count that
+detailed routing leaves. Overflow counts the gcell edges over their adjusted capacity and the tracks by which they
+exceed it, unless given in gcells. The netlist is given by the first 12 digits of its sha256. A dash marks a figure
+that the run did not give or that was not recorded.
 
 ===== ==================== ============ ================================ ============ ================= ================== ========== ============= ===== ==========================
 Run   Level                Netlist      Change                           Stage        WNS (ps)          TNS (ps)           Hold (ps)  Overflow      DRC   Area
@@ -24,8 +26,23 @@ Run   Level                Netlist      Change                           Stage  
 12    supercluster_builder 4d184d23382b tile pins to the centre          global route -3.9 / +5.1       -13.6 / 0          \-         106, 106      \-    327.67 x 396.90 um
 13    supercluster_builder 4d184d23382b 3 BUFx16f a scan wire            global route -105.2 / -106.4   -29,649 / -24,251  \-         124, 129      \-    327.67 x 396.90 um
 14    supercluster_builder 4d184d23382b 2 BUFx12f a scan wire            global route +4.0 / +18.2      0 / 0              +2.2       115, 118      \-    327.67 x 396.90 um
+15    cluster_tile         a0e741c87f85 tree, route and finish           final        -51.1 / +18.0     \- / 0             +5.8       11, 11        0     155.74 x 156.06 um, 66%
+16    cluster_merger       e56d0f9f6cb6 tree, route and finish           final        +10.6 / +14.1     \- / 0             +7.4       none          0     267.73 x 50.76 um, 59%
+17    cluster_tile         a0e741c87f85 layer reserve 0.10 to 0.20       final        -38.5 / +10.4     \- / 0             +7.6       none          0     155.74 x 156.06 um, 66%
+18    cluster_tile         a0e741c87f85 port buffers, shift hold budget  final        -34.6 / -0.4      \- / -0.4          +8.8       none          0     155.74 x 156.06 um, 67%
+19    cluster_tile         a0e741c87f85 25 ps setup margin               final        -18.3 / +11.6     \- / 0             +7.6       none          0     155.74 x 156.06 um, 67%
+20    cluster_merger       e56d0f9f6cb6 the same three changes           final        +5.5 / +3.2       \- / 0             +8.8       none          0     267.73 x 50.76 um, 60%
+21    supercluster_builder 4d184d23382b routed views of runs 17 and 16   final        -102.6 / -16.7    \- / -308.6        +3.1       none          324   327.67 x 396.90 um
+22    supercluster_builder 4d184d23382b grid cut back at tile pins       final        -153.9 / -91.4    \- / -21,062       +14.7      none          0     327.67 x 396.90 um
+23    cluster_tile         5bf007d57486 delay cells for hold alone       final        -2.7 / +5.6       \- / 0             +12.2      none          0     155.79 x 156.06 um, 67%
+24    cluster_merger       43b7e20fd54d delay cells for hold alone       final        +0.2 / +17.5      \- / 0             +11.1      none          0     268.81 x 50.76 um, 60%
+25    cluster_tile         a65eb08c9393 the same on a new netlist        final        -25.0 / +3.3      \- / 0             +10.4      none          0     155.79 x 156.06 um, 67%
+26    cluster_merger       43b7e20fd54d placed again on the tile's width final        -1.8 / +28.9      \- / 0             +11.4      none          0     268.81 x 50.76 um, 60%
+27    supercluster_builder 4d184d23382b partition clocks balanced        final        -82.8 / -4.6      \- / -18.6         +16.0      none          0     327.78 x 396.90 um
 ===== ==================== ============ ================================ ============ ================= ================== ========== ============= ===== ==========================
 
-Runs 9, 11 and 14 are the current layouts. Runs 12 to 14 used the abstracts of runs 9 and 11, and runs 3 to 6 those
-of runs 1 and 2. For a partition the area is its die and the share of the core taken by cells, taps and SRAMs, and
+Runs 25, 26 and 27 are the current layouts. Runs 12 to 14 used the abstracts of runs 9 and 11, and runs 3 to 6
+those of runs 1 and 2. Runs 15 to 27 are described in the records of the clock tree and routing of each level. Run
+21 read the routed views of runs 17 and 16, run 22 those of runs 19 and 20, and run 27 those of runs 25 and 26.
+From run 23 on the hold margin is 10 ps in place of 5. For a partition the area is its die and the share of the core taken by cells, taps and SRAMs, and
 for the top it is the die. The die of run 2 is derived from its core of 153.68 x 79.65 um.

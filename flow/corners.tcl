@@ -1,0 +1,131 @@
+# TIMING CORNERS
+# Setup is repaired at SS and hold at FF in one session. The SRAMs have one view, which serves both
+# corners, and a partition is read at the top by the views of its routed layout.
+set timing_corners {SS FF}
+
+proc read_corner_libraries {} {
+  global platform_dir vt_tag level partitions timing_corners
+  define_corners {*}$timing_corners
+  foreach corner $timing_corners {
+    foreach vt $::env(ASAP7_VTS) {
+      set tag $vt_tag($vt)
+      read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${tag}_${corner}_nldm_220123.lib
+      read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${tag}_${corner}_nldm_220122.lib.gz
+      foreach group {AO OA SIMPLE} {
+        read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${tag}_${corner}_nldm_211120.lib.gz
+      }
+    }
+    foreach macro $::env(MACROS) {
+      read_liberty -corner $corner $platform_dir/lib/NLDM/$macro.lib
+    }
+    if {$level eq "supercluster_builder"} {
+      foreach partition $partitions {
+        read_liberty -corner $corner $::env(BUILD_DIR)/$partition/abstract_routed/${partition}_$corner.lib
+      }
+    }
+  }
+}
+
+proc read_corner_stage {name} {
+  global layout_dir
+  read_corner_libraries
+  read_db $layout_dir/$name.odb
+}
+
+proc set_repair_dont_use {} {
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* ICG* DHL* DLL* SDFL*}
+}
+
+# The delay cells serve hold repair alone. Setup repair took them for buffers, and one on a port
+# of the merger drove 12 fF with a slew of 270 ps.
+proc repair_hold {} {
+  global hold_delay_cells hold_margin
+  unset_dont_use $hold_delay_cells
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+  set_dont_use $hold_delay_cells
+}
+
+# Repair works to the tighter of the two modes' budgets: the functional maximum and the shift
+# minimum of 0 on every input. A partition's scan ports are also held tighter than their budget,
+# as at placement.
+proc tighten_port_budgets {} {
+  global level scan_port_repair_delay
+  set outside [at_mean_arrival clk]
+  set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
+  if {$level ne "supercluster_builder"} {
+    set_input_delay {*}$outside -max $scan_port_repair_delay [get_ports scan_in*]
+    set_output_delay {*}$outside -max $scan_port_repair_delay [get_ports scan_out*]
+  }
+}
+
+proc worst_slack_at {corner delay} {
+  set paths [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1]
+  if {![llength $paths]} {
+    return 0.0
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+proc report_corners {} {
+  global timing_corners
+  foreach corner $timing_corners {
+    puts [format "corner %s: setup %.1f ps, hold %.1f ps" $corner [worst_slack_at $corner max] [worst_slack_at $corner min]]
+  }
+}
+
+proc standard_cell_area {} {
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller]} {
+      continue
+    }
+    set area [expr {$area + [master_area $master]}]
+  }
+  return $area
+}
+
+# Insertion delay at SS from the clock pin to every register and SRAM clock pin, derates included.
+# At the top the partitions' clock pins are left out, since their registers lie behind them.
+proc clock_arrivals {} {
+  global partitions
+  set arrivals {}
+  foreach pin [get_pins -of_objects [all_registers] -filter "is_clock==1"] {
+    if {[lsearch -exact $partitions [get_property [get_cells -of_objects $pin] ref_name]] >= 0} {
+      continue
+    }
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  return $arrivals
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ 0.0 {*}$values] / max([llength $values], 1)}]
+}
+
+proc report_insertion {} {
+  set arrivals [clock_arrivals]
+  set average [mean $arrivals]
+  set least [tcl::mathfunc::min {*}$arrivals]
+  set most [tcl::mathfunc::max {*}$arrivals]
+  puts [format "insertion: %d pins, mean %.1f ps, min %.1f (%+.1f), max %.1f (%+.1f)" \
+    [llength $arrivals] $average $least [expr {$least - $average}] $most [expr {$most - $average}]]
+}
+
+# Hold buffers are the repair's cells named hold*, counted against the standard cell area.
+proc report_hold_buffers {} {
+  set count 0
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match hold* [$inst getName]]} {
+      incr count
+      set area [expr {$area + [master_area [$inst getMaster]]}]
+    }
+  }
+  set total [standard_cell_area]
+  set share [expr {100.0 * $area / $total}]
+  puts [format "hold buffers: %d cells, %.1f um2, %.2f%% of %.0f um2 of cells" $count $area $share $total]
+  if {$share > $::hold_buffer_limit} {
+    puts "hold buffers: over the limit of $::hold_buffer_limit%"
+  }
+}

@@ -1,0 +1,58 @@
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/corners.tcl
+
+read_corner_stage 6_route
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source $platform_dir/setRC.tcl
+set final_dir $::env(FINAL_DIR)
+file mkdir $final_dir
+
+# FILL
+# Rows of each threshold voltage take fillers of their own, decaps first and plain fillers in the gaps left.
+set fill_cells {}
+foreach vt $::env(ASAP7_VTS) {
+  foreach size {10 6 4 2 1} {
+    lappend fill_cells DECAPx${size}_ASAP7_75t_$vt
+  }
+  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fill_cells
+connect_supplies
+check_placement
+
+# NET NAMES
+# The scan stages name a buffer and the net that it drives alike, which a Verilog reader refuses,
+# so each such net takes a suffix.
+set block [ord::get_db_block]
+set renamed 0
+foreach inst [$block getInsts] {
+  set net [$block findNet [$inst getName]]
+  if {$net ne "NULL"} {
+    $net rename "[$inst getName]_net"
+    incr renamed
+  }
+}
+puts "nets renamed apart from their cells: $renamed"
+
+# FINAL VIEWS
+# The DEF and database are written before extraction, which drops the router's patches.
+write_db $final_dir/$level.odb
+write_def $final_dir/$level.def
+write_verilog $final_dir/$level.v
+save_stage 7_final
+
+# REPORTS
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $final_dir/$level.spef
+foreach corner $timing_corners {
+  read_spef -corner $corner $final_dir/$level.spef
+}
+report_corners
+report_insertion
+report_hold_buffers
+report_clock_skew
+report_tns
+report_design_area
+report_checks -path_delay max -group_path_count 3 -format end
+report_checks -path_delay min -group_path_count 3 -format end
