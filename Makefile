@@ -231,16 +231,24 @@ equiv-all: $(addprefix equiv-,$(LEVELS))
 # illegal macro or cell, an unconnected supply, an unrouted net, a router violation, or negative slack that
 # signoff/pending does not list.
 define routed_rules
-.PHONY: check-routed-$(1)
-check-routed-$(1): $(BUILD)/$(1)/final/$(1).gds
-	@$$(call layout_env,$(1)) FINAL_DIR=$(BUILD)/$(1)/final $(PNR_EXE) -exit flow/check_routed.tcl \
-	  > $(BUILD)/$(1)/layout/check_routed.log 2>&1; status=$$$$?; \
-	  grep '^check_routed:' $(BUILD)/$(1)/layout/check_routed.log; \
-	  if grep -E 'STA-[0-9]+\].*not found' $(BUILD)/$(1)/layout/check_routed.log; then \
-	    echo "check_routed: $(1) FAIL (a constraint matches nothing)"; exit 1; fi; \
-	  grep -q '^check_routed: $(1) PASS' $(BUILD)/$(1)/layout/check_routed.log && [ $$$$status -eq 0 ] \
-	  || { tail -n 5 $(BUILD)/$(1)/layout/check_routed.log; exit 1; }
+.PHONY: check-routed-$(1) $(foreach corner,SS FF,check-routed-$(1)-$(corner))
+check-routed-$(1): $(foreach corner,SS FF,check-routed-$(1)-$(corner))
+
+$(foreach corner,SS FF,$(call routed_corner_rule,$(1),$(corner)))
 endef
+
+define routed_corner_rule
+check-routed-$(1)-$(2): $(BUILD)/$(1)/final/$(1).gds
+	@$$(call layout_env,$(1)) FINAL_DIR=$(BUILD)/$(1)/final CHECK_CORNER=$(2) $(PNR_EXE) -exit flow/check_routed.tcl \
+	  > $(BUILD)/$(1)/layout/check_routed_$(2).log 2>&1; status=$$$$?; \
+	  grep '^check_routed:' $(BUILD)/$(1)/layout/check_routed_$(2).log; \
+	  if grep -E 'STA-[0-9]+\].*not found' $(BUILD)/$(1)/layout/check_routed_$(2).log; then \
+	    echo "check_routed: $(1) $(2) FAIL (a constraint matches nothing)"; exit 1; fi; \
+	  grep -q '^check_routed: $(1) $(2) PASS' $(BUILD)/$(1)/layout/check_routed_$(2).log && [ $$$$status -eq 0 ] \
+	  || { tail -n 5 $(BUILD)/$(1)/layout/check_routed_$(2).log; exit 1; }
+
+endef
+
 $(foreach level,$(LEVELS),$(eval $(call routed_rules,$(level))))
 
 .PHONY: check-routed-all

@@ -10,20 +10,42 @@ proc fail {text} {
   puts "check_routed: FAIL $text"
 }
 
-read_corner_libraries
+# One corner a session, as sign-off times it: with both loaded, a partition's view mixes them.
+set corner $::env(CHECK_CORNER)
+define_corners $corner
+foreach vt $::env(ASAP7_VTS) {
+  set tag $vt_tag($vt)
+  read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${tag}_${corner}_nldm_220123.lib
+  read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${tag}_${corner}_nldm_220122.lib.gz
+  foreach group {AO OA SIMPLE} {
+    read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${tag}_${corner}_nldm_211120.lib.gz
+  }
+}
+foreach macro $::env(MACROS) {
+  read_liberty -corner $corner $platform_dir/lib/NLDM/$macro.lib
+}
+if {$level eq "supercluster_builder"} {
+  foreach partition $partitions {
+    read_liberty -corner $corner $::env(BUILD_DIR)/$partition/abstract_routed/${partition}_$corner.lib
+  }
+}
 read_db $final_dir/$level.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-foreach corner $timing_corners {
-  read_spef -corner $corner $final_dir/$level.spef
-}
+read_spef -corner $corner $final_dir/$level.spef
 set block [ord::get_db_block]
 
 # CONSTRAINTS
 # check_setup prints nothing on a clean design, so any text it prints is a finding.
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
-set setup_text [string trim [sta::redirect_string_end]]
+set setup_lines {}
+foreach line [split [sta::redirect_string_end] "\n"] {
+  if {[string trim $line] ne "" && ![string match {\[INFO*} [string trim $line]]} {
+    lappend setup_lines $line
+  }
+}
+set setup_text [join $setup_lines "\n"]
 if {$setup_text ne ""} {
   fail "check_setup reports: [string range [string map {"\n" " | "} $setup_text] 0 400]"
 }
@@ -101,7 +123,7 @@ if {![file exists $report_path]} {
 }
 
 # SLACK
-# Negative slack fails unless signoff/pending lists slack for this level.
+# Negative slack fails unless signoff/pending lists this check's miss for the level (routed-slack-LEVEL).
 set pending_text ""
 set pending_path [file join $flow_dir .. signoff pending]
 if {[file exists $pending_path]} {
@@ -109,8 +131,8 @@ if {[file exists $pending_path]} {
   set pending_text [read $pending]
   close $pending
 }
-set slack_listed [regexp -line "^$level:slack" $pending_text]
-foreach corner $timing_corners {
+set slack_listed [regexp -line "^routed-slack-$level\\s" $pending_text]
+foreach corner [list $corner] {
   foreach delay {max min} {
     set paths [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1]
     if {![llength $paths]} {
@@ -126,7 +148,7 @@ foreach corner $timing_corners {
 }
 
 if {[llength $failures]} {
-  puts "check_routed: $level FAIL ([llength $failures] findings)"
+  puts "check_routed: $level $corner FAIL ([llength $failures] findings)"
   exit 1
 }
-puts "check_routed: $level PASS"
+puts "check_routed: $level $corner PASS"

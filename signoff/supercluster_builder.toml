@@ -17,15 +17,15 @@ sdc = ["constraints/supercluster_builder_shift.sdc"]
 
 [[macro]]
 name = "cluster_tile"
-lef = "build/cluster_tile/abstract/cluster_tile.lef"
+lef = "build/cluster_tile/abstract_routed/cluster_tile.lef"
 gds = "build/cluster_tile/final/cluster_tile.gds"
-lib = { slow = "build/cluster_tile/abstract/cluster_tile_SS.lib", typical = "build/cluster_tile/abstract/cluster_tile_TT.lib", fast = "build/cluster_tile/abstract/cluster_tile_FF.lib" }
+lib = { slow = "build/cluster_tile/abstract_routed/cluster_tile_SS.lib", typical = "build/cluster_tile/abstract_routed/cluster_tile_TT.lib", fast = "build/cluster_tile/abstract_routed/cluster_tile_FF.lib" }
 
 [[macro]]
 name = "cluster_merger"
-lef = "build/cluster_merger/abstract/cluster_merger.lef"
+lef = "build/cluster_merger/abstract_routed/cluster_merger.lef"
 gds = "build/cluster_merger/final/cluster_merger.gds"
-lib = { slow = "build/cluster_merger/abstract/cluster_merger_SS.lib", typical = "build/cluster_merger/abstract/cluster_merger_TT.lib", fast = "build/cluster_merger/abstract/cluster_merger_FF.lib" }
+lib = { slow = "build/cluster_merger/abstract_routed/cluster_merger_SS.lib", typical = "build/cluster_merger/abstract_routed/cluster_merger_TT.lib", fast = "build/cluster_merger/abstract_routed/cluster_merger_FF.lib" }
 
 [[macro]]
 name = "fakeregfile_128x64"
