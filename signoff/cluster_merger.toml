@@ -43,3 +43,8 @@ output_ns = [0.0, 3.0]
 against = "mean"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_event"]
+reason = "the merger needs only the event number modulo 4, which selects its window-table copy; the top drives the whole number on one event bus"
