@@ -2,20 +2,20 @@ Integration notes
 =================
 
 These notes are for the chip's top-level owner. The block is handed over as a GDS, the two partitions' abstracts, the
-pin order of the south edge and the budget tables below. Figures come from the placement runs of runs/runs.rst (runs
-9, 11 and 14); no level has been routed yet, so the sizes are final only once the routed runs confirm them.
+pin order of the south edge and the budget tables below. Sizes come from the layouts of commit ``f591ef5``, which every level routes
+(runs/route_*.rst).
 
 Outline and partitions
 ----------------------
 
-=================== ======================= ========================= ====================================
-Level               Size (um)               Utilization at placement  Placement
-=================== ======================= ========================= ====================================
-supercluster_builder 327.67 x 396.90 (die)  own logic in the channels  rectangular outline
-cluster_tile         155.74 x 156.06         64% (62% at floorplan)     u_tile_0 R0, u_tile_1 MY,
+===================== ======================= ========================= ====================================
+Level                 Size (um)               Utilization at placement  Placement
+===================== ======================= ========================= ====================================
+supercluster_builder  327.67 x 396.90 (die)   own logic in the channels rectangular outline
+cluster_tile          155.79 x 156.06         64% (62% at floorplan)    u_tile_0 R0, u_tile_1 MY,
                                                                         u_tile_2 MX, u_tile_3 R180
-cluster_merger       267.73 x 50.76          58% (56% at floorplan)     R0, east end of the bottom row
-=================== ======================= ========================= ====================================
+cluster_merger        268.81 x 50.76          58% (56% at floorplan)    R0, east end of the bottom row
+===================== ======================= ========================= ====================================
 
 The tiles form a 2 x 2 block above a bottom row that holds the merger and, west of it, the top's own logic. The
 channels between partitions are at most 12 um wide. The die is larger than the plan's 270 x 350 um because the tile
@@ -72,8 +72,9 @@ Abstracts
 Each partition's LEF and Liberty views come from ``make abstract-cluster_tile`` and ``make abstract-cluster_merger``
 (build/PARTITION/abstract/). Each corner's view (SS, TT, FF) is written in a session of its own from the functional
 SDC without its ``set_driving_cell`` line, so the fast view carries the fast clock-to-output and no driver delay is
-counted twice. The current views are of the placed partitions, without a clock tree or routed wires, so the top's
-timing on them is an estimate. The SRAMs have a typical view only, so every figure that rests on them is an estimate
+counted twice. ``make abstract-routed-cluster_tile`` and ``make abstract-routed-cluster_merger`` write the same views from the
+routed layouts, with propagated clocks and extracted wires (build/PARTITION/abstract_routed/); the top is routed and
+signed off against those. The SRAMs have a typical view only, so every figure that rests on them is an estimate
 too.
 
 Power
@@ -83,7 +84,7 @@ The supplies are VDD and VSS. Each partition has its grid on M1 to M6 with suppl
 mesh over the whole die, joined to the partitions' M6 pins through M7. We assume the chip's bump pads over the block:
 16 um pads on a 50 um pitch for each rail, with the columns of the two rails interleaved half a pitch apart (VDD
 columns at x = 13.86 + 50 k um on the die). The 3% static IR-drop limit is shared as 2.0% at the top and 1.0% in each
-partition, at 3 mW for each tower-store SRAM and 2 mW for the calibration SRAM. No IR-drop analysis has run yet.
+partition, at 3 mW for each tower-store SRAM and 2 mW for the calibration SRAM. The merger's own drop is 0.58% (runs/signoff_cluster_merger.rst); the tile's and the top's have not run yet.
 
 Reset and start-up
 ------------------

@@ -121,8 +121,8 @@ Merger rounds, window table and calibration
 The merger holds the 64 cluster records by id = 16 tile + index. A round takes the unabsorbed cluster of highest ET (on a
 tie the larger id) as seed s and absorbs every unabsorbed cluster c that satisfies both
 
-- | eta_c - eta_s | <= weta, and
-- min(| phi_c - phi_s |, 72 - | phi_c - phi_s |) <= wphi.
+- abs(eta_c - eta_s) <= weta, and
+- min(abs(phi_c - phi_s), 72 - abs(phi_c - phi_s)) <= wphi.
 
 The seed absorbs itself. The supercluster's raw ET is the sum of the absorbed clusters' ET, its position is the seed's and
 its size is the number of clusters absorbed. Rounds stop when no unabsorbed cluster is left. When 12 superclusters exist
