@@ -253,3 +253,19 @@ $(foreach level,$(LEVELS),$(eval $(call routed_rules,$(level))))
 
 .PHONY: check-routed-all
 check-routed-all: $(addprefix check-routed-,$(LEVELS))
+
+# CELL SHARES
+# Hold buffers under 7% of the cell area and SLVT cells at most 35% of the cells, on the final layout.
+define shares_rules
+.PHONY: check-shares-$(1)
+check-shares-$(1): $(BUILD)/$(1)/final/$(1).gds
+	@$$(call layout_env,$(1)) FINAL_DIR=$(BUILD)/$(1)/final $(PNR_EXE) -exit flow/check_shares.tcl \
+	  > $(BUILD)/$(1)/layout/check_shares.log 2>&1; status=$$$$?; \
+	  grep '^check_shares:' $(BUILD)/$(1)/layout/check_shares.log; \
+	  grep -q '^check_shares: $(1) PASS' $(BUILD)/$(1)/layout/check_shares.log && [ $$$$status -eq 0 ] \
+	  || { tail -n 5 $(BUILD)/$(1)/layout/check_shares.log; exit 1; }
+endef
+$(foreach level,$(LEVELS),$(eval $(call shares_rules,$(level))))
+
+.PHONY: check-shares-all
+check-shares-all: $(addprefix check-shares-,$(LEVELS))
