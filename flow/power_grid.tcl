@@ -16,7 +16,32 @@ if {$level eq "supercluster_builder"} {
 }
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 5.184 -pitch 10.8 -offset 2.7
+# The tile's rows run from its SRAM column's halo to the core's east edge. With the straps laid
+# from the core's west edge, the rows' west ends lay 9 um from a VSS strap and their east ends
+# 8.4 um from a VDD strap, and the sign-off drop was 2.4% on VSS at the SRAMs' clock buffers and
+# 1.1% on VDD at the clock root (runs/signoff_cluster_tile.rst). The tile's pattern therefore
+# starts with a VSS strap just east of the halo, which puts a strap within 1 um of both ends.
+set m5_offset 2.7
+if {$level eq "cluster_tile"} {
+  set core [[ord::get_db_block] getCoreArea]
+  set row_start 0
+  foreach macro [block_instances] {
+    set row_start [expr {max($row_start, [[$macro getBBox] xMax] + [dbu $macro_halo_x])}]
+  }
+  set first_vss [expr {[microns [expr {$row_start - [$core xMin]}]] + 0.2}]
+  set m5_offset [expr {fmod($first_vss - 5.4 + 10.8, 10.8)}]
+  puts [format "tile M5 straps: first VSS at %.3f um from the core's west edge, offset %.3f" $first_vss $m5_offset]
+}
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 5.184 -pitch 10.8 -offset $m5_offset
+
+# The SRAMs' clock buffers at the rows' west ends still dropped 1.5% on VDD with the nearest VDD strap 5 um away,
+# so a VDD strap is added beside the first VSS strap, and another beside the last one at the east edge.
+if {$level eq "cluster_tile"} {
+  set last_vss [expr {$first_vss + 10.8 * floor(([microns [$core dx]] - $first_vss - 0.216) / 10.8)}]
+  foreach vdd [list [expr {$first_vss + 0.616}] [expr {$last_vss - 0.6}]] {
+    add_pdn_stripe -grid core -layer M5 -width 0.216 -pitch 10.8 -offset $vdd -nets VDD -number_of_straps 1
+  }
+}
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 1.35
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
