@@ -35,6 +35,26 @@ foreach inst [$block getInsts] {
 }
 puts "nets renamed apart from their cells: $renamed"
 
+# A net named as a bit of a port bus that it is not on (a tile's scan output at the top) would be
+# renamed by the Verilog writer alone, and the netlist would then disagree with the SPEF.
+set port_buses {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^([^\[]+)\[} [$bterm getName] -> bus]} {
+    dict set port_buses $bus 1
+  }
+}
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  set bterm [$block findBTerm $name]
+  if {[regexp {^([^\[]+)\[(\d+)\]$} $name -> bus index] && [dict exists $port_buses $bus]
+      && ($bterm eq "NULL" || [[$bterm getNet] getName] ne $name)} {
+    $net rename "${bus}_${index}_link"
+    incr renamed
+  }
+}
+puts "nets renamed apart from the ports: $renamed"
+
 # FINAL VIEWS
 # The DEF and database are written before extraction, which drops the router's patches.
 write_db $final_dir/$level.odb

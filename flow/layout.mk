@@ -29,7 +29,7 @@ layout_run = $(call layout_env,$(1)) $(PNR_EXE) -exit $(2) > $(3) 2>&1 || { tail
 
 # LAYOUT STAGES
 define layout_rules
-$(BUILD)/$(1)/layout/1_floorplan.sha256: FORCE
+$(BUILD)/$(1)/layout/1_floorplan.sha256: $(BUILD)/$(1)/synth/$(1).v $(layout_needs_$(1)) FORCE
 	$$(call write_stamp,$(BUILD)/$(1)/synth/$(1).v $(layout_needs_$(1)) flow/floorplan.tcl flow/pins.tcl \
 	  $(layout_floorplan_$(1)) $(LAYOUT_SCRIPTS),$(LAYOUT_VTS) $(PNR_VERSION))
 

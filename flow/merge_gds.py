@@ -74,5 +74,8 @@ if missing:
 for cell in layout.top_cells():
     if cell.cell_index() != top.cell_index():
         cell.prune_cell()
-layout.write(out)
+# Without timestamps, so that the same layout gives the same file
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(out, options)
 print("merge: wrote %s, top %s, %d cells" % (out, top.name, len(top.called_cells())))
