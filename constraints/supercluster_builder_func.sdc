@@ -52,5 +52,10 @@ set_output_delay {*}$outside -min 0 [get_ports sb_*]
 # scan ports
 set_input_delay {*}$outside -max 350 [get_ports {scan_en scan_in*}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
+
+# With scan_en held low no scan flop selects its scan input, so the scan inputs' setup is not timed in this
+# mode; their hold is. The final netlist is proved equal, with scan_en low, to the RTL, which never reads
+# scan_in (make equiv-supercluster_builder).
+set_false_path -setup -from [get_ports scan_in*]
 set_output_delay {*}$outside -max 350 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

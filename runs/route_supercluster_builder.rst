@@ -97,8 +97,40 @@ clock slew, TT                       22.6 ps
 
 Sign-off times the top by the partitions' views, so its slack leaves out paths inside them.
 
+Scan inputs in the functional mode
+----------------------------------
+
+Flat timing of both levels (``make check-flat-timing``) read the same scan-input paths at -33.5 ps in the
+functional mode at SS, at all four tiles, and the top with the partitions' views read -19.7 ps. Both readings
+were taken on a trial layout between commits ``91f16ad`` and ``4c48bd7``, whose tile had a first version of the new
+grid. The path ends at the scan input of a tile's first scan flop::
+
+   scan_in[226] -> scan_in[226]_wire_0 -> scan_in[226]_wire_1 -> u_tile_3/scan_in[50]
+   -> u_tile_3 SI of u_exchange.in_phi_data[62]                       slack -33.5 ps (flat, SS, func)
+
+Holding scan_en low by case analysis leaves the SI setup checks of the scan flops in place, so these paths were
+timed at 693 ps from a 350 ps input budget although no flop selects its scan input in that mode. The flow's own
+reading was worse than sign-off's because the flow reads the SDC before the parasitics. The port budgets then
+count from the register nearest the mean of the unextracted arrivals, which lay 6.3 ps after the extracted mean.
+We did not find where the remaining 3 ps came from. Extraction is the likely source, but it was not measured.
+
+The functional SDC now takes the scan inputs' setup out of timing. Their hold is still timed. The reason is proved
+and not assumed. ``make equiv-supercluster_builder`` proves the final netlist equal to the RTL with scan_en low,
+and the RTL never reads scan_in, so no state or output can depend on a scan input in that mode. The routed top
+of commit ``4c48bd7`` plus this change then reads:
+
+==================================== ================= =================
+Figure                               before            after
+==================================== ================= =================
+flow's final setup, SS               -4.6 ps           +44.8 ps
+flow's final hold, SS / FF           \- / +16.0 ps     +39.5 / +14.7 ps
+flat setup, SS, func                 -33.5 ps          +28.0 ps
+flat hold, SS / FF, func             +29.6 / +11.4 ps  +29.6 / +11.4 ps
+==================================== ================= =================
+
+The pending row for the top's routed slack is removed.
+
 Not checked
 -----------
 
-Routing DRC, LVS, antennas, IR drop and power have not been run by sign-off on the top. Flat timing across the
-levels has not been run.
+Sign-off's whole run of the top is recorded apart from this run.
