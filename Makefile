@@ -269,3 +269,7 @@ $(foreach level,$(LEVELS),$(eval $(call shares_rules,$(level))))
 
 .PHONY: check-shares-all
 check-shares-all: $(addprefix check-shares-,$(LEVELS))
+
+# FLAT TIMING
+include flow/flat_timing.mk
+
