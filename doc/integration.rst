@@ -83,7 +83,10 @@ Power
 The supplies are VDD and VSS. Each partition has its grid on M1 to M6 with supply pins on M6. The top has an M8 and M9
 mesh over the whole die, joined to the partitions' M6 pins through M7. We assume the chip's bump pads over the block:
 16 um pads on a 50 um pitch for each rail, with the columns of the two rails interleaved half a pitch apart (VDD
-columns at x = 13.86 + 50 k um on the die). The 3% static IR-drop limit is shared as 2.0% at the top and 1.0% in each
+columns at x = 13.86 + 50 k um and VSS columns at x = 38.86 + 50 k um on the die, both in rows at y = 23.45 + 50 k um).
+Three M9 straps of its rail run under each pad. Sign-off feeds the top's grid at three points on each of those straps
+under each pad, listed in signoff/supercluster_builder.bumps.toml, which ``make bump-sources`` writes from the top's
+routed DEF. The 3% static IR-drop limit is shared as 2.0% at the top and 1.0% in each
 partition, at 3 mW for each tower-store SRAM and 2 mW for the calibration SRAM. The merger's own drop is 0.58% (runs/signoff_cluster_merger.rst); the tile's and the top's have not run yet.
 
 Reset and start-up

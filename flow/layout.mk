@@ -171,3 +171,13 @@ $(foreach level,cluster_tile cluster_merger,$(eval $(call routed_abstract_target
 
 .PHONY: final-all
 final-all: $(addprefix final-,$(LEVELS))
+
+# IR-DROP FEED POINTS
+# The top's sources for sign-off, on its M9 straps under the assumed bump pads. The file is committed, so that
+# sign-off reads the same points on every checkout: run this again after a change to the top's grid or die.
+BUMP_PITCH := $(shell awk '$$2 == "bump_pitch" {print $$3}' flow/settings.tcl)
+BUMP_PAD := $(shell awk '$$2 == "bump_size" {print $$3}' flow/settings.tcl)
+
+.PHONY: bump-sources
+bump-sources: $(BUILD)/supercluster_builder/final/supercluster_builder.def
+	python3 flow/bump_sources.py --def $< --pitch $(BUMP_PITCH) --pad $(BUMP_PAD) --out signoff/supercluster_builder.bumps.toml

@@ -1,4 +1,4 @@
-include = "signoff/supercluster_builder.limits.toml"
+include = ["signoff/supercluster_builder.limits.toml", "signoff/supercluster_builder.bumps.toml"]
 design = "design.json"
 patience = 3
 
