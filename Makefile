@@ -273,3 +273,23 @@ check-shares-all: $(addprefix check-shares-,$(LEVELS))
 # FLAT TIMING
 include flow/flat_timing.mk
 
+# SIGN-OFF
+# Every level rebuilt to its GDS from the committed files, the sign-off command's whole run at each level (the
+# partitions first, since the top's run reads their verdicts), then the project's own checks. SIGNOFF_RECORD=--record
+# writes the figures to runs/signoff.csv.
+SIGNOFF_RECORD ?=
+OWN_CHECKS := check-floorplan-all check-reset-x check-exchange-latency check-scan-shift-all check-routed-all \
+  check-shares-all check-flat-timing equiv-all
+
+define signoff_rules
+.PHONY: signoff-$(1)
+signoff-$(1): final-$(1)
+	$(SIGNOFF) run signoff/$(1).toml -j $(THREADS) $(SIGNOFF_RECORD)
+endef
+$(foreach level,$(LEVELS),$(eval $(call signoff_rules,$(level))))
+
+signoff-supercluster_builder: signoff-cluster_tile signoff-cluster_merger
+
+.PHONY: signoff
+signoff: signoff-supercluster_builder
+	$(MAKE) $(OWN_CHECKS)
