@@ -366,4 +366,6 @@ logic 8, and the top has 268 of each.
 ``scan_en`` is held at 0 by case analysis in ``func``. In ``shift`` it is left free and timed from its 3.0 ns input delay at
 10 ns, so its buffer tree has setup and hold checks to every scan flop and clock gate. The test controller must leave at
 least one 10 ns period between a change of ``scan_en`` and the next capture edge. ``scan_out`` is live in ``func`` and
-meets the 350 ps sideband budget there, so each chain ends at a flop next to its port.
+meets the 350 ps sideband budget there, so each chain ends at a flop next to its port. In ``func`` no scan flop selects its scan input,
+so the setup of the top's ``scan_in`` paths is not timed there and their hold is. The final netlist's equivalence with
+the RTL, which never reads ``scan_in``, under ``scan_en`` low proves that no state depends on them in that mode.
