@@ -279,7 +279,7 @@ include flow/flat_timing.mk
 # writes the figures to runs/signoff.csv.
 SIGNOFF_RECORD ?=
 OWN_CHECKS := check-floorplan-all check-reset-x check-exchange-latency check-scan-shift-all check-routed-all \
-  check-shares-all check-flat-timing equiv-all
+  check-shares-all check-flat-timing equiv-all check-top-drc-markers
 
 define signoff_rules
 .PHONY: signoff-$(1)
@@ -293,3 +293,14 @@ signoff-supercluster_builder: signoff-cluster_tile signoff-cluster_merger
 .PHONY: signoff
 signoff: signoff-supercluster_builder
 	$(MAKE) $(OWN_CHECKS)
+
+# At the top the deck reads inside the tiles' SRAM stand-ins, which have no layout (signoff/pending). For that one
+# rule, every marker of the top's whole run must lie over an SRAM.
+DRC_STAND_IN_RULE := M4.W.3
+
+.PHONY: check-top-drc-markers
+check-top-drc-markers:
+	python3 flow/check_drc_markers.py --markers $(BUILD)/signoff/supercluster_builder/drc/violations.txt \
+	  --rule $(DRC_STAND_IN_RULE) --top-def $(BUILD)/supercluster_builder/final/supercluster_builder.def \
+	  $(foreach p,cluster_tile cluster_merger,--partition $(p):$(BUILD)/$(p)/final/$(p).def) \
+	  $(foreach m,$(layout_macros_cluster_tile) $(layout_macros_cluster_merger),--macro-lef $(LAYOUT_PLATFORM)/lef/$(m).lef)
