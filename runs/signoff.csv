@@ -15,15 +15,15 @@ cluster_merger,timed_endpoints,60295
 cluster_merger,wire_length_um,220183
 cluster_tile,bench_event_interval_cycles,324
 cluster_tile,bench_latency_cycles,417
-cluster_tile,cell_area_um2,14164.9
+cluster_tile,cell_area_um2,14151.3
 cluster_tile,core_area_um2,22984.1
 cluster_tile,die_area_um2,24312.6
 cluster_tile,excepted_endpoints,0
 cluster_tile,exceptions,1
-cluster_tile,hold_slack_ns,0.001628
+cluster_tile,hold_slack_ns,0.000715
 cluster_tile,period_ns,0.693
-cluster_tile,power_mw,83.4951
-cluster_tile,setup_slack_ns,0.008589
+cluster_tile,power_mw,84.1211
+cluster_tile,setup_slack_ns,0.011431
 cluster_tile,synth_cells,73341
 cluster_tile,timed_endpoints,113532
-cluster_tile,wire_length_um,593583
+cluster_tile,wire_length_um,592188

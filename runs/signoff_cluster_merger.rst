@@ -7,6 +7,10 @@ We ran the whole sign-off on the routed merger with ``signoff run signoff/cluste
 frozen, antenna (ASAP7 has no antenna rules), rebuilt, levels, goals, faults and record not applicable. The run wrote
 runs/signoff.csv.
 
+The same layout, rebuilt with the stages of commit ``135d0f4`` (the GDS now written without timestamps), was run
+whole again on 2026-12-24 and gave SIGNOFF PASS with the same figures, so the top's run can read a verdict on the
+GDS that it merges.
+
 A first whole run of the same layout failed one check, which the second run passed after the reason was written:
 
 ::
