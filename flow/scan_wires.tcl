@@ -34,7 +34,8 @@ proc box_centre {box} {
 # Buffers from the driving end to the loaded end of the wire, at the points given
 proc buffer_wire {net driver_term load_term points} {
   global block buffer_master scan_wire_nets scan_wire_buffers
-  set name [$net getName]
+  # No brackets in the names: sign-off's power run found no buffer named scan_in[N]_wire_K in its SPEF
+  set name [regsub -all {\[(\d+)\]} [$net getName] {_\1}]
   $load_term disconnect
   set upstream $net
   set index 0
