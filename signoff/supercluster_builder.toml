@@ -46,3 +46,8 @@ scheme = "static"
 from = ["scan_in"]
 modes = ["func"]
 reason = "scan inputs in the functional mode: with scan_en held low no scan flop selects them, so their setup is not timed there; equivalence with scan_en low proves that no state depends on them"
+
+[[allow]]
+what = "constant_output"
+names = ["sc_data[63]"]
+reason = "bit 63 is zero in every word of the output stream (supercluster, trailer and readback words); the port keeps the stream's 64-bit width"
