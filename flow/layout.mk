@@ -177,7 +177,8 @@ final-all: $(addprefix final-,$(LEVELS))
 # sign-off reads the same points on every checkout: run this again after a change to the top's grid or die.
 BUMP_PITCH := $(shell awk '$$2 == "bump_pitch" {print $$3}' flow/settings.tcl)
 BUMP_PAD := $(shell awk '$$2 == "bump_size" {print $$3}' flow/settings.tcl)
+BUMP_COLUMN := $(shell awk '$$2 == "bump_column_x" {print $$3}' flow/settings.tcl)
 
 .PHONY: bump-sources
 bump-sources: $(BUILD)/supercluster_builder/final/supercluster_builder.def
-	python3 flow/bump_sources.py --def $< --pitch $(BUMP_PITCH) --pad $(BUMP_PAD) --out signoff/supercluster_builder.bumps.toml
+	python3 flow/bump_sources.py --def $< --pitch $(BUMP_PITCH) --pad $(BUMP_PAD) --first-column $(BUMP_COLUMN) --out signoff/supercluster_builder.bumps.toml

@@ -48,18 +48,19 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # TOP MESH
-# M7 joins the partitions' M6 pins, and M8 and M9 carry the bump current over the die. Each
-# rail's bump columns stand 50 um apart and the other rail's sit half a pitch east, so three M9
-# straps of a rail run under every column of its bumps (VDD at x = 13.86 + 50k um on the die).
+# M7 joins the partitions' M6 pins on a 5.4 um pitch, and M8 and M9 carry the bump current over the die. Each
+# rail's bump columns stand 50 um apart and the other rail's sit half a pitch east (VDD at
+# x = 13.86 + 50k um on the die). M8 and M9 are dense straps of the deck's widest width, 2 um:
+# with three 1.6 um M9 straps a column and M8 on a 12.5 um pitch the top dropped 4.5% at its
+# partitions' pins. Seven M9 pairs a bump pitch put three straps of a rail under each pad.
 # The cut pitches keep the V6 and V8 arrays at the deck's spacing.
 if {$level eq "supercluster_builder"} {
-  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 1.35
-  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 4.65 -pitch 12.5 -offset 1.0
-  set strap_spacing [expr {$bump_pitch / 2 - 1.6}]
-  foreach shift {-6.25 0.0 6.25} {
-    add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing $strap_spacing -pitch $bump_pitch \
-      -offset [expr {$bump_pitch / 4 + $shift - 0.8}]
-  }
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.35
+  add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
+  set m9_pitch [expr {$bump_pitch / 7}]
+  set first_column [expr {$bump_column_x - [microns [[[ord::get_db_block] getCoreArea] xMin]]}]
+  add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing [expr {$m9_pitch / 2 - 2.0}] -pitch $m9_pitch \
+    -offset [expr {fmod($first_column, $m9_pitch)}]
   add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
   add_pdn_connect -grid core -layers {M7 M8}
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114

@@ -26,6 +26,7 @@ array set top_routing_layer {
 set partition_supply_pin_layer M6
 set bump_pitch         50.0   ;# each rail; the other rail is offset by half a pitch in x
 set bump_size          16.0
+set bump_column_x      13.86  ;# centre of the first VDD bump column on the top's die
 
 # SCAN
 set scan_chain_limit   400

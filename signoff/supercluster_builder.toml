@@ -51,3 +51,11 @@ reason = "scan inputs in the functional mode: with scan_en held low no scan flop
 what = "constant_output"
 names = ["sc_data[63]"]
 reason = "bit 63 is zero in every word of the output stream (supercluster, trailer and readback words); the port keeps the stream's 64-bit width"
+
+# PARTITION POWER FOR THE DROP
+# The IR-drop limit assumes 3 mW for each tower-store SRAM and 2 mW for the calibration SRAM. The stand-ins' Liberty
+# gives 10.9 and 6.0 mW, so each partition counts at its own run's power with its SRAMs at the assumed figures:
+# tile 84.12 - 43.59 + 4 x 3 mW, merger 19.44 - 6.01 + 2 mW (runs/signoff_cluster_tile.rst, runs/signoff_cluster_merger.rst).
+[power]
+macro_mw.cluster_tile = 52.53
+macro_mw.cluster_merger = 15.43
