@@ -53,7 +53,7 @@ runs of the top testbench (tb/README.rst). Severity is critical, major, minor, o
      - major
      - Skew budgets add to 140 ps and leave nothing for OCV.
      - Sinks within 25 ps of their partition's mean, and the means within 25 ps of one target, so at most 100 ps.
-     - ``make check-flat-timing``: 34.2 ps at SS and 27.7 ps at FF over the 11,056 port registers of the routed design.
+     - ``make check-flat-timing``: 38.4 ps at SS and 29.3 ps at FF over the 11,056 port registers of the routed design.
    * - 7
      - major
      - Tile area under-estimated: about 12,300 scan flops per tile leave too little area for the logic.
@@ -75,7 +75,7 @@ runs of the top testbench (tb/README.rst). Severity is critical, major, minor, o
      - The locked partition limits carry no port or latency budgets.
      - None needed: each partition's budgets are the specification's, in its own constraints.
      - Partition timing in its own constraints; ``make check-flat-timing`` in both modes at SS and FF (worst setup
-       +28.0 ps, worst hold +11.4 ps).
+       +30.2 ps, worst hold +11.4 ps).
    * - 11
      - none
      - The top's IR check would see no partition current.

@@ -2,8 +2,7 @@ Integration notes
 =================
 
 These notes are for the chip's top-level owner. The block is handed over as a GDS, the two partitions' abstracts, the
-pin order of the south edge and the budget tables below. Sizes come from the layouts of commit ``f591ef5``, which every level routes
-(runs/route_*.rst).
+pin order of the south edge and the budget tables below. Sizes come from the routed layouts of commit ``1f62c3f`` (runs/route_*.rst).
 
 Outline and partitions
 ----------------------
@@ -80,14 +79,32 @@ too.
 Power
 -----
 
-The supplies are VDD and VSS. Each partition has its grid on M1 to M6 with supply pins on M6. The top has an M8 and M9
-mesh over the whole die, joined to the partitions' M6 pins through M7. We assume the chip's bump pads over the block:
-16 um pads on a 50 um pitch for each rail, with the columns of the two rails interleaved half a pitch apart (VDD
-columns at x = 13.86 + 50 k um and VSS columns at x = 38.86 + 50 k um on the die, both in rows at y = 23.45 + 50 k um).
-Three M9 straps of its rail run under each pad. Sign-off feeds the top's grid at three points on each of those straps
-under each pad, listed in signoff/supercluster_builder.bumps.toml, which ``make bump-sources`` writes from the top's
-routed DEF. The 3% static IR-drop limit is shared as 2.0% at the top and 1.0% in each
-partition, at 3 mW for each tower-store SRAM and 2 mW for the calibration SRAM. The merger's own drop is 0.58% (runs/signoff_cluster_merger.rst); the tile's and the top's have not run yet.
+The supplies are VDD and VSS. Each partition has its grid on M1 to M6 with supply pins on M6. The top joins those
+pins through M7 straps on a 5.4 um pitch to a mesh of 2 um M8 straps (6 um pitch) and 2 um M9 straps (seven pairs to
+each 50 um) over the whole die.
+
+We assume the chip's bump pads over the block: 16 um pads on a 50 um pitch for each rail, with the columns of the two
+rails interleaved half a pitch apart (VDD columns at x = 13.86 + 50 k um and VSS columns at x = 38.86 + 50 k um on the
+die, both in rows at y = 23.45 + 50 k um). Three M9 straps of its rail run under each pad. Sign-off feeds the top's
+grid at three points on each of those straps under each pad, listed in signoff/supercluster_builder.bumps.toml, which
+``make bump-sources`` writes from the top's routed DEF.
+
+The 3% static IR-drop limit is shared as 2.0% at the top and 1.0% in each partition, at 3 mW for each tower-store SRAM
+and 2 mW for the calibration SRAM. The stand-in SRAMs' Liberty gives 10.9 and 6.0 mW, which the partitions' own runs
+count in full. The top counts each partition at its own run's power with its SRAMs at the assumed figures (tile
+52.53 mW, merger 15.43 mW, in signoff/supercluster_builder.toml). The drops are:
+
+=============== ======== ======== ==================================================
+Level           VDD      VSS      Run
+=============== ======== ======== ==================================================
+cluster_tile    0.74%    0.60%    runs/signoff_cluster_tile.rst (SRAMs at Liberty)
+cluster_merger  0.58%    0.50%    runs/signoff_cluster_merger.rst (SRAMs at Liberty)
+top             1.17%    1.04%    ``--only ir`` on the layout of commit ``1f62c3f``
+top             1.87%    1.66%    the same, partitions at their own runs' power
+=============== ======== ======== ==================================================
+
+Sign-off draws a partition's current at the middle of each of its pin shapes, not where its own straps meet them, so
+the top's figure is pessimistic near the partitions' centre lines.
 
 Reset and start-up
 ------------------
