@@ -369,3 +369,10 @@ least one 10 ns period between a change of ``scan_en`` and the next capture edge
 meets the 350 ps sideband budget there, so each chain ends at a flop next to its port. In ``func`` no scan flop selects its scan input,
 so the setup of the top's ``scan_in`` paths is not timed there and their hold is. The final netlist's equivalence with
 the RTL, which never reads ``scan_in``, under ``scan_en`` low proves that no state depends on them in that mode.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``d7de3d7``, the last change to rtl/, after which the whole sign-off runs of every level
+passed their bench, coverage, mutant, RTL and equivalence checks. A later RTL change needs a reason from a report, a
+review or a failing test, written in its commit.

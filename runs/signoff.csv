@@ -27,3 +27,17 @@ cluster_tile,setup_slack_ns,0.011431
 cluster_tile,synth_cells,73341
 cluster_tile,timed_endpoints,113532
 cluster_tile,wire_length_um,592188
+supercluster_builder,bench_event_interval_cycles,324
+supercluster_builder,bench_latency_cycles,417
+supercluster_builder,cell_area_um2,1215.14
+supercluster_builder,core_area_um2,126984
+supercluster_builder,die_area_um2,130096
+supercluster_builder,excepted_endpoints,268
+supercluster_builder,exceptions,2
+supercluster_builder,hold_slack_ns,0.009204
+supercluster_builder,period_ns,0.693
+supercluster_builder,power_mw,230.431
+supercluster_builder,setup_slack_ns,0.043763
+supercluster_builder,synth_cells,3548
+supercluster_builder,timed_endpoints,18555
+supercluster_builder,wire_length_um,318803
