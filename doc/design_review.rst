@@ -79,8 +79,10 @@ runs of the top testbench (tb/README.rst). Severity is critical, major, minor, o
    * - 11
      - none
      - The top's IR check would see no partition current.
-     - None needed: the top's power takes each hardened block's own power.
-     - The top's IR report (not run yet: the top has not been routed).
+     - None needed: the top's power takes each hardened block's own power, with its SRAMs at the figures that the
+       IR-drop limit assumes.
+     - The top's whole sign-off run: 1.17% on VDD and 1.04% on VSS at the assumed bumps, 1.87% and 1.66% with the
+       partitions' own power (runs/signoff_supercluster_builder.rst).
    * - 12
      - none
      - Scan enable timed at speed die-wide by the functional port budget.

@@ -42,10 +42,11 @@ Run   Level                Netlist      Change                           Stage  
 28    cluster_tile         a65eb08c9393 M5 pattern from the SRAM halo    final        \- / +1.4         \- / 0             +12.5      none          0     155.79 x 156.06 um, 67%
 29    cluster_tile         a65eb08c9393 VDD straps at both row ends      final        -2.4 / +7.0       \- / 0             +11.8      none          0     155.79 x 156.06 um, 67%
 30    supercluster_builder 584363a6d814 scan inputs' setup out of func   final        -19.1 / +44.8     \- / 0             +14.7      none          0     327.78 x 396.90 um
+31    supercluster_builder 584363a6d814 dense M8 and M9, M7 on 5.4 um    final        -4.4 / +40.8      \- / 0             +14.8      none          0     327.78 x 396.90 um
 ===== ==================== ============ ================================ ============ ================= ================== ========== ============= ===== ==========================
 
-Runs 29, 26 and 30 are the current layouts. Runs 12 to 14 used the abstracts of runs 9 and 11, and runs 3 to 6
-those of runs 1 and 2. Runs 15 to 27 and 30 are described in the records of the clock tree and routing of each level, and runs 28 and 29 in the tile's sign-off record. Run
-21 read the routed views of runs 17 and 16, run 22 those of runs 19 and 20, run 27 those of runs 25 and 26, and run 30 those of runs 29 and 26.
+Runs 29, 26 and 31 are the current layouts. Runs 12 to 14 used the abstracts of runs 9 and 11, and runs 3 to 6
+those of runs 1 and 2. Runs 15 to 27 and 30 are described in the records of the clock tree and routing of each level, runs 28 and 29 in the tile's sign-off record, and run 31 in the top's. Between runs 30 and 31 the top's scan wire buffers were renamed, with the same timing. Run
+21 read the routed views of runs 17 and 16, run 22 those of runs 19 and 20, run 27 those of runs 25 and 26, and runs 30 and 31 those of runs 29 and 26.
 From run 23 on the hold margin is 10 ps in place of 5. For a partition the area is its die and the share of the core taken by cells, taps and SRAMs, and
 for the top it is the die. The die of run 2 is derived from its core of 153.68 x 79.65 um.
