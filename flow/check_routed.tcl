@@ -13,17 +13,7 @@ proc fail {text} {
 # One corner a session, as sign-off times it: with both loaded, a partition's view mixes them.
 set corner $::env(CHECK_CORNER)
 define_corners $corner
-foreach vt $::env(ASAP7_VTS) {
-  set tag $vt_tag($vt)
-  read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${tag}_${corner}_nldm_220123.lib
-  read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${tag}_${corner}_nldm_220122.lib.gz
-  foreach group {AO OA SIMPLE} {
-    read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${tag}_${corner}_nldm_211120.lib.gz
-  }
-}
-foreach macro $::env(MACROS) {
-  read_liberty -corner $corner $platform_dir/lib/NLDM/$macro.lib
-}
+read_cell_libraries $corner
 if {$level eq "supercluster_builder"} {
   foreach partition $partitions {
     read_liberty -corner $corner $::env(BUILD_DIR)/$partition/abstract_routed/${partition}_$corner.lib

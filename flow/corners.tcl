@@ -3,21 +3,27 @@
 # corners, and a partition is read at the top by the views of its routed layout.
 set timing_corners {SS FF}
 
+# The cells of every threshold voltage of the run and the SRAMs, at one defined corner
+proc read_cell_libraries {corner} {
+  global platform_dir vt_tag
+  foreach vt $::env(ASAP7_VTS) {
+    set tag $vt_tag($vt)
+    read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${tag}_${corner}_nldm_220123.lib
+    read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${tag}_${corner}_nldm_220122.lib.gz
+    foreach group {AO OA SIMPLE} {
+      read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${tag}_${corner}_nldm_211120.lib.gz
+    }
+  }
+  foreach macro $::env(MACROS) {
+    read_liberty -corner $corner $platform_dir/lib/NLDM/$macro.lib
+  }
+}
+
 proc read_corner_libraries {} {
-  global platform_dir vt_tag level partitions timing_corners
+  global level partitions timing_corners
   define_corners {*}$timing_corners
   foreach corner $timing_corners {
-    foreach vt $::env(ASAP7_VTS) {
-      set tag $vt_tag($vt)
-      read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${tag}_${corner}_nldm_220123.lib
-      read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${tag}_${corner}_nldm_220122.lib.gz
-      foreach group {AO OA SIMPLE} {
-        read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${tag}_${corner}_nldm_211120.lib.gz
-      }
-    }
-    foreach macro $::env(MACROS) {
-      read_liberty -corner $corner $platform_dir/lib/NLDM/$macro.lib
-    }
+    read_cell_libraries $corner
     if {$level eq "supercluster_builder"} {
       foreach partition $partitions {
         read_liberty -corner $corner $::env(BUILD_DIR)/$partition/abstract_routed/${partition}_$corner.lib

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/corners.tcl
 
 set corner $::env(CHECK_CORNER)
 set mode $::env(CHECK_MODE)
@@ -56,17 +57,7 @@ if {[llength $failures]} {
 
 # LIBRARIES
 define_corners $corner
-foreach vt $::env(ASAP7_VTS) {
-  set tag $vt_tag($vt)
-  read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${tag}_${corner}_nldm_220123.lib
-  read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${tag}_${corner}_nldm_220122.lib.gz
-  foreach group {AO OA SIMPLE} {
-    read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${tag}_${corner}_nldm_211120.lib.gz
-  }
-}
-foreach macro $::env(MACROS) {
-  read_liberty -corner $corner $platform_dir/lib/NLDM/$macro.lib
-}
+read_cell_libraries $corner
 
 # NETLISTS
 # No LEF is read, so the partitions are linked from their netlists and not from their abstracts. Only
