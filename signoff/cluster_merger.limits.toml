@@ -23,3 +23,8 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw = { fakeram7_256x32 = 2.0 }
+
+# outline at RTL freeze: the merger's frozen netlist at 56% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 13650

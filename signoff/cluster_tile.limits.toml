@@ -23,3 +23,8 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw = { fakeregfile_128x64 = 3.0 }
+
+# outline at RTL freeze: the tile's frozen netlist at 62% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 24320

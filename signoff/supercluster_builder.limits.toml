@@ -76,3 +76,8 @@ max = 324
 [[goal]]
 figure = "bench_latency_cycles"
 max = 648
+
+# outline at RTL freeze: the partitions at their utilization, channels of at most 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 130100
