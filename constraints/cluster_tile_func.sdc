@@ -6,6 +6,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [get_clocks clk]
 }
 
+# clock-path slew, every corner
+set_max_transition 80 -clock_path [get_clocks clk]
+
 # SCAN ENABLE
 # Held low so that functional and capture paths are timed at 693 ps and the shift paths are left to the shift mode.
 set_case_analysis 0 [get_ports scan_en]
@@ -31,6 +34,8 @@ if {![info exists ::env(NO_DRIVING_CELL)] || !$::env(NO_DRIVING_CELL)} {
 set_load 10 [all_outputs]
 
 # PORT BUDGETS
+# A data output changes no earlier than 30 ps after the mean clock arrival (-min -30), which covers the next
+# partition's 30 ps minimum input arrival with no delay in the top's wire.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
@@ -41,20 +46,21 @@ set_input_delay {*}$outside -min 30 $from_top
 
 # exchange links
 set_input_delay {*}$outside -max 400 [get_ports xchg_*_in*]
-set_input_delay {*}$outside -min 30 [get_ports xchg_*_in*]
+set_input_delay {*}$outside -min 25 [get_ports xchg_*_in*]
 set_output_delay {*}$outside -max 400 [get_ports xchg_*_out*]
-set_output_delay {*}$outside -min 0 [get_ports xchg_*_out*]
+set_output_delay {*}$outside -min -30 [get_ports xchg_*_out*]
 
 # clusters to the merger
-set_output_delay {*}$outside -max 400 [get_ports cluster_*]
-set_output_delay {*}$outside -min 0 [get_ports cluster_*]
+set_output_delay {*}$outside -max 450 [get_ports cluster_*]
+set_output_delay {*}$outside -min -30 [get_ports cluster_*]
 
 # reset
 set_input_delay {*}$outside -max 400 [get_ports rst_n]
 set_input_delay {*}$outside -min 30 [get_ports rst_n]
 
 # scan ports
+# scan_out shares the top's 350 ps sideband budget at its port, so the chain's last flop gets 152 ps to the pin.
 set_input_delay {*}$outside -max 400 [get_ports {scan_en scan_in*}]
-set_input_delay {*}$outside -min 30 [get_ports {scan_en scan_in*}]
-set_output_delay {*}$outside -max 400 [get_ports scan_out*]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
+set_output_delay {*}$outside -max 520 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

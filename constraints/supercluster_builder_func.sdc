@@ -6,6 +6,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [get_clocks clk]
 }
 
+# clock-path slew, every corner
+set_max_transition 80 -clock_path [get_clocks clk]
+
 # SCAN ENABLE
 # Held low so that functional and capture paths are timed at 693 ps and the shift paths are left to the shift mode.
 set_case_analysis 0 [get_ports scan_en]

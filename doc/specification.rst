@@ -297,25 +297,95 @@ ASAP7 ICG cell with its test enable on ``scan_en``) gate the tile's label array 
 Hold across levels is closed at FF with OCV by latency balancing first and hold buffers second, under 7% of cell area at
 each level.
 
+The same tree is about a third faster at FF. There the partitions' own insertion is 100 to 170 ps, their sinks stay within
+25 ps of their mean, and the means stay within 25 ps of a common target of about 300 ps.
+
+Clock-path slew
+~~~~~~~~~~~~~~~
+
+Every level's SDC limits the transition on clock paths to 80 ps in both modes (``set_max_transition -clock_path``), and
+the trees are built to meet it at SS. The limit is set by these figures:
+
+- The kit characterises the flops' and clock gates' clock pins from 5 to 320 ps, and the SRAM stand-ins' clock pins from
+  9 to 227 ps. At 80 ps, an index point of the cell tables, every clock pin lies well inside both ranges.
+- A scan flop's clock-to-output at SS grows by about 10 ps when its clock slew goes from 40 to 80 ps (``SDFHx1``, RVT,
+  smallest load). Between a sink at the trees' usual 40 ps and one at the limit, that is under half of the 25 ps that a
+  partition's sinks may spread around their mean, and the spread of insertion is measured with the real slews.
+- A buffer's output slew at SS is about 1.5 times its slew at TT, so 80 ps at SS is about 53 ps at TT, inside the sign-off
+  command's own 60 ps limit on clock pins at TT.
+
+``make check-clock-slew-all`` reads the slew at every pin of every clock tree on the final layout (the clock port, every
+buffer, clock gate, flop and SRAM clock pin, and at the top the partitions' clock pins) at SS, TT and FF in both modes, and
+fails where one is over.
+
 Partition budgets
 ~~~~~~~~~~~~~~~~~
 
 Every partition port is registered next to the pin, inputs and outputs alike, except the clock, reset fan-in and scan.
-One set of budgets holds for all four tiles and for the merger, in ``func``:
+One set of budgets holds for all four tiles and for the merger. Every time counts from the partition's own mean clock
+arrival:
 
-======================================= =========== =========== ==========================================
-Port class                              max (ns)    min (ns)    Meaning
-======================================= =========== =========== ==========================================
-every data input                        0.400       0.030       arrival after the partition's mean clock
-every data output                       0.400       0.000       required before the next edge, outside
-``rst_n`` input                         0.400       0.030       as a data input
-``scan_en``, ``scan_in`` (shift)        3.0         0.0         test controller, 10 ns period
-======================================= =========== =========== ==========================================
+======================================= ========= ======== ========= ====================================
+Port class                              mode      max (ns) min (ns)  Meaning
+======================================= ========= ======== ========= ====================================
+every data input                        ``func``  0.400    0.030     arrival at the pin
+tile ``xchg_`` inputs                   ``func``  0.400    0.025     abutting neighbour's pins
+every data output                       ``func``  0.400    -0.030    required before the next edge, and
+                                                                     held until 30 ps after the edge
+tile ``cluster_`` outputs               ``func``  0.450    -0.030    the long feed to the merger
+merger ``cluster_`` inputs              ``func``  0.440    0.050     the long feed from the tiles
+``rst_n``                               ``func``  0.400    0.030     as a data input
+``scan_en``, ``scan_in``                ``func``  0.400    0.000     test controller and the top's wire
+``scan_out``                            ``func``  0.520    0.000     shares the top's sideband budget
+every input, ``scan_out``               ``shift`` 6.0      0.0       test controller and the top's wire
+every other output                      ``shift`` 6.0      -0.030    as in ``func``
+======================================= ========= ======== ========= ====================================
 
-An output budget of 0.400 ns leaves the partition 0.293 ns minus the uncertainty from its clock to the pin, and the same
-holds for an input to its first register. Between two partitions the top's wire gets what remains of the period, about
-80 ps, which the channel of 12 um or a tile-to-merger feed on M7 meets with one buffer. Flat timing across both levels
-with extracted parasitics holds these budgets.
+A partition then has 0.693 - 0.400 - 0.021 = 0.272 ns from its clock to an output pin, and the same from an input pin to
+its first register. The top's share of a path is its own delay on the path plus the sending side's mean clock arrival
+minus the receiving side's, because the top owns the clock tree and so the offset between partitions. For setup the
+shares add up as sender + top + receiver = period - uncertainty, and for hold as the sender's 30 ps guarantee + top's
+share at least the receiver's minimum arrival. The top's shares are therefore:
+
+=================================== ========= ========================================= ========== ==========
+Path class                          mode      ends of the top's share                   max (ps),  min (ps),
+                                                                                        SS         FF and SS
+=================================== ========= ========================================= ========== ==========
+tile to tile (eta, phi, diagonal)   ``func``  output pin to input pin                   128        -5
+tile to merger (``cluster_``)       ``func``  output pin to input pin                   218        20
+top to tile, top to merger          ``func``  top register's clock to the input pin     400        30
+merger to top (``out_``, ``rb_``)   ``func``  output pin to the top register            360        -10
+top scan input to a partition       ``func``  top port to the input pin                 none       0
+partition scan output to the top    ``func``  output pin to the top port                170        0
+tile to tile, tile to merger        ``shift`` output pin to input pin                   2000       -30
+top to a partition, scan included   ``shift`` top register or port to the input pin     6000       0
+merger to top                       ``shift`` output pin to the top register            5900       -10
+partition scan output to the top    ``shift`` output pin to the top port                3000       0
+=================================== ========= ========================================= ========== ==========
+
+A share that starts at a top port includes the port's input delay, and one that ends at a top port is held to the
+port's output delay.
+
+Between two neighbouring tiles the top gets 693 - 21 - 2 x 272 = 128 ps, which the 12 um channels meet with a few
+buffers. The exchange pins of neighbouring tiles abut, so the top's wire adds almost nothing for hold and the tiles' mean
+arrivals may differ by a picosecond either way. The tiles' exchange inputs therefore assume 25 ps, which leaves the top
+a share of -5 ps there. The ``cluster_`` feed runs about 150 um from the tiles' pins at the centre of the block down the central channel
+to the merger, so there the tile keeps 0.693 - 0.450 - 0.021 = 0.222 ns, the merger 0.232 ns and the top
+693 - 21 - 222 - 232 = 218 ps. The merger's ``cluster_`` inputs assume 50 ps of that feed for hold, which saves the hold
+buffers that would otherwise lengthen its input paths, so the top must give at least 50 - 30 = 20 ps there. Into a
+partition the top must deliver the data inside the receiver's input window of 30 to 400 ps. Into the top's own
+registers a partition's data leaves by 272 ps, so the top has 400 ps less the register's setup time (up to 40 ps at
+SS), and it holds with the sender's 30 ps guarantee if the top's share is above its registers' hold time (up to 12 ps at
+FF) plus the 8 ps hold uncertainty, less 30 ps. A partition's ``scan_out`` reaches its pin by
+0.693 - 0.520 - 0.021 = 0.152 ns, so 693 - 21 - 152 - 350 = 170 ps is left to the top's wire to its ``scan_out`` port.
+``scan_in`` is read only in shift, and its hold in ``func`` needs no wire from the top. In ``shift`` the 6.0 ns budgets
+leave each partition 3.979 ns, so the top gets 10000 - 21 - 2 x 3979 = 2042 ps between two partitions and 3000 ps from a
+partition's pin to a top scan port with its 3.0 ns budget.
+
+The shares are kept in constraints/partition_budgets.tsv, and ``make check-budgets`` measures every class at SS and FF,
+per class and per tile instance. It takes the top's delay from pin to pin on the top's routed layout with the
+partitions' routed timing views, as sign-off times the top, and the partitions' mean clock arrivals and the slacks from
+the flat timing of both levels. doc/integration.rst gives the figures.
 
 Floorplan
 ---------

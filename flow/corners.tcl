@@ -51,16 +51,46 @@ proc repair_hold {} {
   set_dont_use $hold_delay_cells
 }
 
+# Repair can leave a few endpoints short of hold (RSZ-0064), mostly scan inputs fed by a port buffer and one
+# delay cell. Each such endpoint with setup to spare gets a delay cell of its own in front of its pin.
+proc mend_hold_endpoints {} {
+  global hold_mend_slack hold_mend_cell hold_mend_setup_slack
+  for {set round 1} {$round <= 3} {incr round} {
+    set pins {}
+    foreach path [find_timing_paths -path_delay min -scenes FF -group_path_count 10000 -endpoint_path_count 1 \
+                    -slack_max $hold_mend_slack] {
+      set pin [get_property $path endpoint]
+      set setup [find_timing_paths -path_delay max -scenes SS -to $pin -group_path_count 1]
+      if {[llength $setup] && [get_property [lindex $setup 0] slack] < $hold_mend_setup_slack} {
+        continue
+      }
+      lappend pins $pin
+    }
+    puts "hold mend round $round: [llength $pins] endpoints"
+    if {![llength $pins]} {
+      return
+    }
+    unset_dont_use $hold_mend_cell
+    foreach pin $pins {
+      insert_buffer -buffer_cell $hold_mend_cell -load_pins [list $pin] -buffer_name hold_mend -net_name hold_mend
+    }
+    set_dont_use $hold_mend_cell
+  }
+}
+
 # Repair works to the tighter of the two modes' budgets: the functional maximum and the shift
-# minimum of 0 on every input. A partition's scan ports are also held tighter than their budget,
-# as at placement.
+# minimum of 0 on every input. A partition's scan inputs are also held tighter than their budget,
+# as at placement. At the top, the partitions' clock-to-output is made slower by a derate, so that
+# repair shortens the feeds between partitions to their share even where the partitions' own margin
+# would hide a slow feed.
 proc tighten_port_budgets {} {
-  global level scan_port_repair_delay
+  global level scan_port_repair_delay partition_repair_derate
   set outside [at_mean_arrival clk]
   set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
   if {$level ne "supercluster_builder"} {
     set_input_delay {*}$outside -max $scan_port_repair_delay [get_ports scan_in*]
-    set_output_delay {*}$outside -max $scan_port_repair_delay [get_ports scan_out*]
+  } else {
+    set_timing_derate -late $partition_repair_derate -cell_delay [get_cells {u_tile_* u_merger}]
   }
 }
 

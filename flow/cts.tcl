@@ -160,7 +160,8 @@ report_hold_buffers
 check_placement
 
 # REPORTS
-# Against the constraints as written, without the tighter port budgets of repair
+# Against the constraints as written, without the tighter port budgets and derates of repair
+unset_timing_derate
 read_sdc $::env(SDC)
 estimate_parasitics -placement
 report_corners

@@ -9,10 +9,10 @@ set_routing_layers -signal M2-$top_routing_layer($level) -clock M2-$top_routing_
 
 # SCAN PORT MARGIN
 # The top's wires between its scan ports and a partition's scan pins are the longest of the
-# design, so repair holds the partition's part of those paths under its budget by a margin.
+# design, so repair holds the partition's part of the scan input paths under its budget by a margin.
+# The scan outputs' own budget is already tight.
 if {$level ne "supercluster_builder"} {
   set_input_delay {*}[at_mean_arrival clk] -max $scan_port_repair_delay [get_ports scan_in*]
-  set_output_delay {*}[at_mean_arrival clk] -max $scan_port_repair_delay [get_ports scan_out*]
 }
 
 # GLOBAL PLACEMENT

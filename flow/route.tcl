@@ -109,6 +109,7 @@ report_corners
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
 repair_hold
+mend_hold_endpoints
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $layout_dir/6_route_drc.rpt -verbose 1
@@ -119,7 +120,8 @@ check_placement
 save_stage 6_route
 
 # REPORTS
-# Against the constraints as written, on extracted wires
+# Against the constraints as written, on extracted wires, without the derates of repair
+unset_timing_derate
 read_sdc $::env(SDC)
 read_extracted_wires 6_route
 report_corners

@@ -36,7 +36,8 @@ array set scan_chain_constant {
   supercluster_builder  SCAN_CHAINS_TOP
 }
 set scan_end_distance  20.0   ;# a chain's end flops to their scan pins
-set scan_port_repair_delay 500.0  ;# ps, a partition's scan port budget of 400 held 100 tighter at repair
+set scan_port_repair_delay 450.0  ;# ps, a partition's scan input budget of 400 held 50 tighter at repair
+set partition_repair_derate 1.25  ;# late, on the partitions' arcs while the top repairs: about 110 ps on a tile's 440
 set scan_wire_buffer   BUFx12f_ASAP7_75t_SL   ;# on the top's wires between scan ports and tiles
 set scan_en_leaf_fanout 24
 set scan_en_tree_fanout 12
@@ -64,6 +65,9 @@ set setup_margin       25     ;# ps, global routes read the tile's wide accumula
 set hold_margin        10     ;# ps, sign-off read the scan inputs 6 ps worse than the flow
 set hold_delay_cells   {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set hold_buffer_limit  7.0    ;# percent of cell area
+set hold_mend_slack    5      ;# ps at FF, below which an endpoint left by repair gets its own delay cell
+set hold_mend_cell     HB1xp67_ASAP7_75t_R
+set hold_mend_setup_slack 50  ;# ps at SS that such an endpoint must have, for the cell's 35 ps there
 
 # GLOBAL AND DETAILED ROUTE
 set bottom_routing_layer M2   ;# M1 carries only the cells' own pins and rails

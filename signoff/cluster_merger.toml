@@ -25,12 +25,22 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
 # PORT BUDGETS
-# The specification's partition budgets, one set for every tile and for the merger.
+# The specification's partition budgets, one set for every tile and for the merger. The merger's cluster inputs
+# assume 50 ps of the top's wire, the other inputs 30 ps.
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.03, 0.40]
+input_ns = [0.05, 0.40]
 output_ns = [0.0, 0.40]
+against = "mean"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# data outputs held until 30 ps after the mean clock arrival
+[[timing.port]]
+name = ["out_*", "rb_*"]
+modes = ["func"]
+output_ns = [-0.03, 0.40]
 against = "mean"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
@@ -38,8 +48,8 @@ load_ff = 10
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 3.0]
-output_ns = [0.0, 3.0]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
 against = "mean"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10

@@ -35,11 +35,20 @@ against = "mean"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# data outputs held until 30 ps after the mean clock arrival
+[[timing.port]]
+name = ["xchg_*_out*", "cluster_*"]
+modes = ["func"]
+output_ns = [-0.03, 0.40]
+against = "mean"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 3.0]
-output_ns = [0.0, 3.0]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
 against = "mean"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
