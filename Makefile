@@ -75,7 +75,7 @@ constraints_of = constraints/$(1)_$(2).sdc
 # The README's test command. The bench and mutants run at every level through the sign-off command; the model checks
 # itself and the committed cases must equal what it generates.
 SIGNOFF ?= signoff
-TEST_CHECKS ?= lock,design,bench,mutants
+TEST_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: test model-test cases-check
 test: model-test cases-check $(addprefix bench-,$(LEVELS))
@@ -121,6 +121,8 @@ $(foreach level,$(LEVELS),$(eval $(call picture_rules,$(level))))
 .PHONY: pictures
 pictures: $(foreach level,$(LEVELS),doc/pictures/$(level)_placed.png)
 
+include flow/pictures.mk
+
 # OWN CHECKS
 # Simulations that the sign-off command does not run: the outputs after a short reset from an unknown start,
 # a shift through every scan chain of each placed level, and the latency of the boundary exchange. Each bench
@@ -138,17 +140,13 @@ define run_check
 	  fi
 endef
 
-.PHONY: check-reset-x check-exchange-latency check-scan-shift-all
+.PHONY: check-reset-x check-scan-shift-all
 check-reset-x:
 	@rm -rf $(CHECK_DIR)/reset_x && mkdir -p $(CHECK_DIR)/reset_x
 	@printf '%s\n' $(CHECK_RTL_FILES) $(abspath tests/reset_x/reset_x_tb.sv) > $(CHECK_DIR)/reset_x/files.f
 	$(call run_check,$(CHECK_DIR)/reset_x,reset_x_tb,RESET-X)
 
-check-exchange-latency:
-	@rm -rf $(CHECK_DIR)/exchange_latency && mkdir -p $(CHECK_DIR)/exchange_latency
-	@printf '%s\n' $(CHECK_RTL_FILES) $(abspath tests/exchange_latency/link_probe.sv \
-	  tests/exchange_latency/exchange_latency_tb.sv) > $(CHECK_DIR)/exchange_latency/files.f
-	$(call run_check,$(CHECK_DIR)/exchange_latency,exchange_latency_tb,EXCHANGE-LATENCY)
+include tests/exchange_latency/exchange_latency.mk
 
 # SCAN SHIFT
 # The kit models only its RVT cells. The LVT and SLVT cells have the same functions, so each model file is
@@ -270,8 +268,13 @@ $(foreach level,$(LEVELS),$(eval $(call shares_rules,$(level))))
 .PHONY: check-shares-all
 check-shares-all: $(addprefix check-shares-,$(LEVELS))
 
-# FLAT TIMING
+# FLAT TIMING, PATH-CLASS SHARES AND CLOCK-PATH SLEW
 include flow/flat_timing.mk
+include flow/budgets.mk
+include flow/clock_slew.mk
+
+# HANDOFF AND PIN ORDER
+include flow/handoff.mk
 
 # SIGN-OFF
 # Every level rebuilt to its GDS from the committed files, the sign-off command's whole run at each level (the
@@ -279,7 +282,7 @@ include flow/flat_timing.mk
 # writes the figures to runs/signoff.csv.
 SIGNOFF_RECORD ?=
 OWN_CHECKS := check-floorplan-all check-reset-x check-exchange-latency check-scan-shift-all check-routed-all \
-  check-shares-all check-flat-timing equiv-all check-top-drc-markers
+  check-shares-all check-flat-timing check-budgets check-clock-slew-all equiv-all check-top-drc-markers
 
 define signoff_rules
 .PHONY: signoff-$(1)
@@ -288,7 +291,12 @@ signoff-$(1): final-$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call signoff_rules,$(level))))
 
-signoff-supercluster_builder: signoff-cluster_tile signoff-cluster_merger
+# The top's run holds the committed pin order to the one built from its final DEF.
+signoff-supercluster_builder: signoff-cluster_tile signoff-cluster_merger top-pin-order
+
+.PHONY: top-pin-order
+top-pin-order: final-supercluster_builder
+	$(MAKE) pin-order
 
 .PHONY: signoff
 signoff: signoff-supercluster_builder
