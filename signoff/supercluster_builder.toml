@@ -35,6 +35,12 @@ model = ["tb/macros/fakeregfile_128x64.sv"]
 name = "fakeram7_256x32"
 model = ["tb/macros/fakeram7_256x32.sv"]
 
+# PIN ORDER
+# The committed table, which the hand-off gives, against the one just built from the final DEF (make pin-order)
+[[rebuilt]]
+committed = "doc/pin_order_supercluster_builder.tsv"
+built = "build/handoff_pin_order/supercluster_builder.tsv"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
