@@ -43,9 +43,15 @@ Run   Level                Netlist      Change                           Stage  
 29    cluster_tile         a65eb08c9393 VDD straps at both row ends      final        -2.4 / +7.0       \- / 0             +11.8      none          0     155.79 x 156.06 um, 67%
 30    supercluster_builder 584363a6d814 scan inputs' setup out of func   final        -19.1 / +44.8     \- / 0             +14.7      none          0     327.78 x 396.90 um
 31    supercluster_builder 584363a6d814 dense M8 and M9, M7 on 5.4 um    final        -4.4 / +40.8      \- / 0             +14.8      none          0     327.78 x 396.90 um
+32    all three            \-           new budgets, 80 ps clock slew    final        \-                \-                 \-         \-            \-    \-
+33    all three            8aa71a400cf9 cluster feed budgets split       final        \- / -1.1         \- / -1.1          -4.3       none          0     as runs 29, 26, 31
+34    all three            8aa71a400cf9 hold mend stage, merger 0.440    final        \-                \-                 \-         none          0     as runs 29, 26, 31
+35    all three            8aa71a400cf9 top repair aimed at the shares   final        \- / +15.2        \- / 0             +10.3      none          0     as runs 29, 26, 31
 ===== ==================== ============ ================================ ============ ================= ================== ========== ============= ===== ==========================
 
-Runs 29, 26 and 31 are the current layouts. Runs 12 to 14 used the abstracts of runs 9 and 11, and runs 3 to 6
+Runs 29, 26 and 31 are the layouts of commit ``1f62c3f``. Runs 32 to 35 are trials of the budget and slew changes in a build
+folder of their own (runs/budgets_and_clock_slew.rst); for them Netlist is the tile's, slack and hold are the worst level's, from the
+routed check, and the record gives each level. The whole sign-off run of the committed scripts is runs/signoff_release.rst. Runs 12 to 14 used the abstracts of runs 9 and 11, and runs 3 to 6
 those of runs 1 and 2. Runs 15 to 27 and 30 are described in the records of the clock tree and routing of each level, runs 28 and 29 in the tile's sign-off record, and run 31 in the top's. Between runs 30 and 31 the top's scan wire buffers were renamed, with the same timing. Run
 21 read the routed views of runs 17 and 16, run 22 those of runs 19 and 20, run 27 those of runs 25 and 26, and runs 30 and 31 those of runs 29 and 26.
 From run 23 on the hold margin is 10 ps in place of 5. For a partition the area is its die and the share of the core taken by cells, taps and SRAMs, and
