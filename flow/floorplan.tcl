@@ -18,6 +18,24 @@ set row_height [microns [$site getHeight]]
 set tap_master TAPCELL_ASAP7_75t_[lindex $::env(ASAP7_VTS) 0]
 set cell_area [cell_area_after_scan]
 
+# OUTLINE OF RTL FREEZE
+# The die that the level's own script derived gives way to the frozen one, with the core inside it.
+proc frozen_die {width height area} {
+  global level frozen_outline frozen_outline_margin target_utilization core_margin
+  if {![info exists frozen_outline($level)]} {
+    return [list $width $height]
+  }
+  lassign $frozen_outline($level) width height
+  set utilization [expr {$area / (($width - 2 * $core_margin) * ($height - 2 * $core_margin))}]
+  puts [format "frozen outline %.3f x %.3f um: %.1f%% of the core, start %.0f%%" $width $height [expr {100 * $utilization}] \
+    [expr {100 * $target_utilization($level)}]]
+  if {$utilization > $target_utilization($level) + $frozen_outline_margin} {
+    error [format "the netlist needs %.1f%% of the frozen core, more than %.0f%% + %.0f%%" [expr {100 * $utilization}] \
+      [expr {100 * $target_utilization($level)}] [expr {100 * $frozen_outline_margin}]]
+  }
+  return [list $width $height]
+}
+
 switch $level {
   cluster_tile {source $flow_dir/floorplan_tile.tcl}
   cluster_merger {source $flow_dir/floorplan_merger.tcl}

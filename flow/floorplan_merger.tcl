@@ -74,6 +74,9 @@ set core_width [expr {max($core_area / $core_height, $north_length - 2 * $core_m
 set core_width [snap_up $core_width $site_width]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
+lassign [frozen_die $die_width $die_height [expr {$cell_area + $macro_area}]] die_width die_height
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
 puts [format "merger: core %.2f x %.2f um, SRAM %.1f um tall, span under the tiles %.1f um" $core_width $core_height \
   $macro_height [expr {$span_width + 2 * $core_margin}]]
 

@@ -63,6 +63,9 @@ set core_width [expr {max($core_area / $core_height, $north_length - 2 * $core_m
 set core_width [snap_up $core_width $site_width]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
+lassign [frozen_die $die_width $die_height [expr {$cell_area + $macro_area}]] die_width die_height
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
 puts [format "tile: %.0f um2 of cells and SRAMs, core %.2f x %.2f um, SRAM column %.1f um, pins need %.1f (north) and %.1f um (east)" \
   [expr {$cell_area + $macro_area}] $core_width $core_height $stack_height $north_length $east_length]
 

@@ -7,6 +7,13 @@ array set target_utilization {
 set channel_limit      12.0   ;# widest plain channel between partitions
 set channel_width      11.88  ;# on the row and site grid, so that snapping stays under the limit
 set core_margin        2.16   ;# die edge to core edge of a partition, 8 rows
+# Each partition's die at RTL freeze, in um, which the limits hold as a goal. The floorplan keeps it, and fails when
+# the netlist would need more than this much utilization above the start.
+array set frozen_outline {
+  cluster_tile    {155.790 156.060}
+  cluster_merger  {268.812 50.760}
+}
+set frozen_outline_margin 0.01
 set tap_distance       25.0
 set macro_halo_x       1.50   ;# pin side of the tower store and table SRAMs
 set macro_halo_y       1.08
