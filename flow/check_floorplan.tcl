@@ -328,8 +328,8 @@ verdict routing_layers [expr {[llength $high] == 0 && $supply_layers eq $supply_
   "signal pins up to $top_routing_layer($level), supply pins on $supply_layers (rule $supply_rule); high: [lrange $high 0 3]"
 
 # SCAN CHAINS
-# A chain runs from scan_in through SI and QN of each flop, across buffers and inverters that
-# repair may have put in, to scan_out.
+# A chain runs from scan_in through SI and QN of each flop, across buffers, delay cells and inverters
+# (clock inverters among them, which synthesis also takes for data) to scan_out.
 proc next_in_chain {net} {
   set seen {}
   set nets [list $net]
@@ -346,7 +346,7 @@ proc next_in_chain {net} {
       if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
         return [list flop $inst]
       }
-      if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]] && $inst ni $seen} {
+      if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]] && $inst ni $seen} {
         lappend seen $inst
         lappend nets [[$inst findITerm Y] getNet]
       }

@@ -45,7 +45,7 @@ proc continuations {net inversions} {
       if {$output ne "NULL"} {
         lappend found {*}[continuations $output $inversions]
       }
-    } elseif {[regexp {^INV} $master]} {
+    } elseif {[regexp {^(INV|CKINV)} $master]} {
       set output [[$inst findITerm Y] getNet]
       if {$output ne "NULL"} {
         lappend found {*}[continuations $output [expr {$inversions + 1}]]
