@@ -273,7 +273,8 @@ include flow/flat_timing.mk
 include flow/budgets.mk
 include flow/clock_slew.mk
 
-# HANDOFF AND PIN ORDER
+# HANDOFF, BUDGET TABLES AND PIN ORDER
+include flow/budget_tables.mk
 include flow/handoff.mk
 
 # SIGN-OFF

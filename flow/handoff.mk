@@ -14,6 +14,8 @@ HANDOFF_NOTE_PARTITION := The LEF and the Liberty views come from the routed lay
   extracted for the views.
 HANDOFF_NOTE_TOP := The GDS has both partitions merged. The SPEF files are extracted from the top's final database, \
   one corner a session.
+HANDOFF_NOTE_BUDGETS := budgets.json holds the clock latency, port and share budgets that the specification states, \
+  beside the figures of the flat run at SS and FF, with the sha256 of every file that they are read from.
 
 handoff_final = $(BUILD)/$(1)/final/$(1)
 handoff_routed = $(BUILD)/$(1)/abstract_routed/$(1)
@@ -40,7 +42,15 @@ handoff_top_args = $(foreach corner,$(HANDOFF_CORNERS), \
     $(foreach p,cluster_tile cluster_merger,--needs $(call handoff_routed,$(p))_$(corner).lib)) \
   $(foreach p,cluster_tile cluster_merger, \
     --made-from $(call handoff_final,supercluster_builder).gds=$(call handoff_final,$(p)).gds) \
-  --committed-pin-order $(PIN_ORDER_COMMITTED) --note "$(HANDOFF_NOTE_TOP)"
+  --committed-pin-order $(PIN_ORDER_COMMITTED) --note "$(HANDOFF_NOTE_TOP)" $(handoff_budget_args)
+
+# The budget tables come from make budget-tables, which must be run again after the checks that measure them.
+handoff_budget_tables = $(BUDGET_TABLES_DIR)/budgets.json
+handoff_budget_args = --copy budgets.json=$(handoff_budget_tables) \
+  $(foreach corner,$(BUDGET_TABLES_CORNERS), \
+    --made-from $(handoff_budget_tables)=$(BUDGETS_DIR)/budgets_$(corner).tsv \
+    --made-from $(handoff_budget_tables)=$(FLAT_TIMING_DIR)/flat_timing_$(corner).rpt) \
+  --note "$(HANDOFF_NOTE_BUDGETS)"
 
 # The top's SPEF files are extracted into the folder being assembled, one corner a session.
 define handoff_top_spef
