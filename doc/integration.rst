@@ -1,46 +1,69 @@
 Integration notes
 =================
 
-These notes are for the chip's top-level owner. The block is handed over as a GDS, the two partitions' abstracts, the
-pin order of the south edge and the budget tables below. Sizes come from the routed layouts of commit ``1f62c3f`` (runs/route_*.rst).
+These notes are for the chip's top-level owner. The block is the dynamic supercluster builder: it takes one barrel
+event every 324 cycles of ``clk`` (1.443 GHz) on a 128-bit tower stream at its south edge and returns up to 12
+calibrated superclusters on a 64-bit stream at the same edge. It is one hard macro, supercluster_builder, that holds
+four hardened tiles (cluster_tile) and a hardened merger (cluster_merger). It is handed over as the views that
+``make handoff`` writes (below), the pin order in doc/pin_order_supercluster_builder.tsv and the budget tables below.
+
+Figures are from the layouts of ``make signoff`` run 2 of runs/signoff_release.rst (commit ``5a2d42d``) and from the own
+checks run on them, unless a section names another run.
 
 Outline and partitions
 ----------------------
 
-===================== ======================= ========================= ====================================
-Level                 Size (um)               Utilization at placement  Placement
-===================== ======================= ========================= ====================================
-supercluster_builder  327.67 x 396.90 (die)   own logic in the channels rectangular outline
-cluster_tile          155.79 x 156.06         64% (62% at floorplan)    u_tile_0 R0, u_tile_1 MY,
-                                                                        u_tile_2 MX, u_tile_3 R180
-cluster_merger        268.81 x 50.76          58% (56% at floorplan)    R0, east end of the bottom row
-===================== ======================= ========================= ====================================
+===================== ======================= ============= =================== ====================================
+Level                 Die (um)                Area (um2)    Utilization         Placement in the top
+===================== ======================= ============= =================== ====================================
+supercluster_builder  327.78 x 396.90         130,095.9     own logic in the    rectangular outline, R0
+                                                            channels
+cluster_tile          155.79 x 156.06         24,312.6      62% at floorplan    u_tile_0 R0, u_tile_1 MY,
+                                                                                u_tile_2 MX, u_tile_3 R180
+cluster_merger        268.812 x 50.76         13,644.9      56.1% at floorplan  R0, east end of the bottom row
+===================== ======================= ============= =================== ====================================
 
-The tiles form a 2 x 2 block above a bottom row that holds the merger and, west of it, the top's own logic. The
-channels between partitions are at most 12 um wide. The die is larger than the plan's 270 x 350 um because the tile
-came out 154 um square at 62%: it holds about 21,000 scan flops against the plan's 12,300.
+The die areas are those of RTL freeze, which the limits hold as goals (at most 130,100, 24,320 and 13,650 um2). The
+floorplan keeps each partition's frozen die and fails if its netlist would need more than one point of utilization
+above the start. The tiles form a 2 x 2 block above a bottom row that holds the merger and, west of it, the top's own
+logic. The channels between partitions are at most 12 um wide.
 
 Every tile pin that the top wires (feed, configuration, reset, clusters, scan) is on the tile's north edge, and the
 eta exchange is on its east edge. In every orientation those edges face the centre of the 2 x 2 block, so all four
 feeds, the cluster buses and the exchange links meet there. The clock pin is at the tile's north-east corner, at the
-centre of the block. The merger's cluster pins are at the middle of its north edge and its clock pin on its south
-edge, towards the root.
+centre of the block. The merger's cluster pins are on its north edge under the central channel, and its clock pin on
+its south edge, towards the root.
 
-Pins of the top
----------------
+Pin order
+---------
 
-Every top pin is on the south edge, where the link layer abuts. From west to east:
+Every top pin is on the south edge, on M5, where the link layer abuts. From west to east:
 
-- the scan ports of the chains that end nearer the west (the top's own chains and those of u_tile_0 and u_tile_2,
-  in pairs of ``scan_in`` and ``scan_out``), then ``scan_en``,
+- the scan ports of the chains that end nearer the west (those of u_tile_2, u_tile_0 and the top's own chains, in
+  pairs of ``scan_in`` and ``scan_out``), then ``scan_en``,
 - ``tower_data[0]`` to ``tower_data[127]``, ``tower_valid``, ``tower_sof``,
 - ``sc_data[0]`` to ``sc_data[63]``, ``sc_valid``, ``sc_last``, ``sc_readback``,
 - ``sb_ready``, the ``sb_`` flags and ``rst_n``,
-- ``clk``, at 163.8 um, the middle of the edge,
-- the scan ports of the chains that end nearer the east (the merger's and those of u_tile_1 and u_tile_3).
+- ``clk``, at 163.88 um, the middle of the edge,
+- the scan ports of the chains that end nearer the east (those of u_merger, u_tile_1 and u_tile_3).
 
-The exact positions are in the placed DEF (build/supercluster_builder/placed.def) and are checked by
-``make check-floorplan-supercluster_builder``.
+doc/pin_order_supercluster_builder.tsv gives every pin with its direction, layer, side, position and lane index (742
+signal pins, lanes 0 to 741 from west to east). flow/pin_order.py writes it from the top's final DEF. The top's
+sign-off run holds the committed table to the one built from the final DEF (``[[rebuilt]]``), so a moved pin fails
+sign-off. ``make handoff`` writes the same table for each partition.
+
+Clocking
+--------
+
+The root is the ``clk`` pin in the middle of the south edge. The top's tree runs north in the central channel. It taps
+the top's own registers and the merger near the root, and reaches the four tile clock pins at the centre of the
+block on mirror-symmetric branches. Each partition's clock pin drives its own tree, and the tile's SRAM clock pins hang
+on its register tree. The clock-path slew is limited to 80 ps at every corner (specification, Clock-path slew). The
+worst pins of run 2 read 64.8 ps (tile), 56.3 ps (merger) and 65.8 ps (top) at SS (``make check-clock-slew-all``).
+
+The budgets and the flat run's figures are in the clock latency table below. Insertion is at most 650 ps to every flop
+and SRAM clock pin, and the skew limits are 60 ps in a partition and 120 ps across the hierarchy at the partition port
+registers.
 
 Budgets
 -------
@@ -58,23 +81,90 @@ other ports (func)           0.0 to 0.35  0.0 to 0.35  BUFx4_ASAP7_75t_R       1
 every port (shift, 10 ns)    0.0 to 3.0   0.0 to 3.0   BUFx4_ASAP7_75t_R       10
 ============================ ============ ============ ======================= =========
 
-The partition budgets are in the specification (Partition budgets). They hold for all four tiles and the merger.
-The clock latency budget of each partition is 150 to 250 ps of own insertion, with its sinks within 25 ps of its mean,
-and the top places every partition's mean and its own registers within 25 ps of one target of about 450 ps.
+The partitions' budgets and the top's share on every path class between them are derived in the specification
+(Partition budgets). One set holds for all four tiles and for the merger. The tables below are made by
+``make budget-tables`` from constraints/clock_budgets.tsv, the partitions' SDCs, constraints/partition_budgets.tsv and
+the figures of ``make check-budgets`` and ``make check-flat-timing``, and the hand-off carries them as budgets.json.
+
+Clock latency
+~~~~~~~~~~~~~
+
+Each cell gives the mean clock arrival from the root, then the spread of the level's sinks. A stated mean may lie
+anywhere in its range, the target plus or minus the distance allowed, and a measured mean is followed by its distance
+from the target. The stated spread is the largest distance of a sink from the level's mean. The measured one is the
+flat run's skew, the latest sink less the earliest, which is at least that distance and at most twice it.
+
+==================== ============= =============== ==================== =============== ====================
+Level                Instance      SS stated (ps)  SS measured (ps)     FF stated (ps)  FF measured (ps)
+==================== ============= =============== ==================== =============== ====================
+cluster_tile         u_tile_0      425 to 475 / 25 516.3 (+66.3) / 22.7 275 to 325 / 25 334.0 (+34.0) / 18.6
+cluster_tile         u_tile_1      425 to 475 / 25 515.2 (+65.2) / 22.7 275 to 325 / 25 333.4 (+33.4) / 18.6
+cluster_tile         u_tile_2      425 to 475 / 25 515.6 (+65.6) / 22.7 275 to 325 / 25 333.6 (+33.6) / 18.6
+cluster_tile         u_tile_3      425 to 475 / 25 514.7 (+64.7) / 22.7 275 to 325 / 25 333.2 (+33.2) / 18.6
+cluster_merger       u_merger      425 to 475 / 25 510.5 (+60.5) / 19.2 275 to 325 / 25 327.2 (+27.2) / 15.2
+supercluster_builder own registers 425 to 475 / 25 499.7 (+49.7) / 28.9 275 to 325 / 25 317.1 (+17.1) / 14.7
+==================== ============= =============== ==================== =============== ====================
+
+The partitions' own insertion from their clock pins is stated as 150 to 250 ps at SS and 100 to 170 ps at FF. The flat
+run does not measure it. The measured figures are those of ``func``. Those of ``shift`` are the same.
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each figure is the input delay of an input or the output delay of an output, from the partition's own mean clock
+arrival, as the partitions' SDC files set it. The clock pin has none.
+
+============== ====================================== === ============= ============= ============== ==============
+Level          Ports                                  Dir func max (ps) func min (ps) shift max (ps) shift min (ps)
+============== ====================================== === ============= ============= ============== ==============
+cluster_tile   ``tile_index*``, ``feed_*``, ``cfg_*`` in  400           30            6000           0
+cluster_tile   ``xchg_*_in*``                         in  400           25            6000           0
+cluster_tile   ``xchg_*_out*``                        out 400           -30           6000           -30
+cluster_tile   ``cluster_*``                          out 450           -30           6000           -30
+cluster_tile   ``rst_n``                              in  400           30            6000           0
+cluster_tile   ``scan_en``, ``scan_in*``              in  400           0             6000           0
+cluster_tile   ``scan_out*``                          out 520           0             6000           0
+cluster_merger ``cluster_*``                          in  440           50            6000           0
+cluster_merger ``cfg_*``                              in  400           30            6000           0
+cluster_merger ``rb_*``                               out 400           -30           6000           -30
+cluster_merger ``out_*``                              out 400           -30           6000           -30
+cluster_merger ``rst_n``                              in  400           30            6000           0
+cluster_merger ``scan_en``, ``scan_in*``              in  400           0             6000           0
+cluster_merger ``scan_out*``                          out 520           0             6000           0
+============== ====================================== === ============= ============= ============== ==============
+
+Shares of the top
+~~~~~~~~~~~~~~~~~
+
+The top's share on every path class between partitions, in ps. The instances of a class are folded into its extremes,
+so each measured share is the largest or smallest over them and each slack the worst over them at SS and FF. A bound
+of none is no bound, and a dash is a figure that the check does not measure.
+
+============== ===== ========= ========= ========= ========= ========= =========== ==========
+Class          Mode  Max bound Max at SS Min bound Min at SS Min at FF Setup slack Hold slack
+============== ===== ========= ========= ========= ========= ========= =========== ==========
+eta            func  128       3.4       -5        -0.7      -0.2      227.8       71.5
+phi            func  128       1.5       -5        -0.3      0.0       233.5       67.3
+diag           func  128       9.6       -5        1.0       1.5       210.8       90.6
+tile_to_merger func  218       193.6     20        69.2      49.9      120.5       142.6
+top_to_tile    func  400       235.8     30        93.0      34.2      214.5       37.9
+top_to_merger  func  400       229.5     30        86.6      37.8      257.0       55.0
+merger_to_top  func  360       109.9     -10       11.7      7.7       354.5       52.8
+scan_in        func  none      -         0         53.3      20.4      -           28.2
+scan_out       func  170       163.0     0         81.1      54.6      53.5        59.4
+eta            shift 2000      3.4       -30       -0.7      -0.2      9534.8      71.5
+phi            shift 2000      1.5       -30       -0.3      0.0       9540.5      67.3
+diag           shift 2000      9.6       -30       1.0       1.5       9517.8      90.6
+tile_to_merger shift 2000      193.6     -30       69.2      49.9      9427.5      142.6
+top_to_tile    shift 6000      235.8     0         93.0      34.2      9521.5      37.9
+top_to_merger  shift 6000      229.5     0         86.6      37.8      9564.0      55.0
+merger_to_top  shift 5900      109.9     -10       11.7      7.7       9661.5      52.8
+scan_in        shift 6000      3994.9    0         53.3      20.4      5250.5      28.2
+scan_out       shift 3000      163.0     0         81.1      54.6      6710.5      59.4
+============== ===== ========= ========= ========= ========= ========= =========== ==========
 
 In ``shift`` the scan enable is timed from its 3.0 ns input delay. The test controller must leave at least one 10 ns
 period between a change of ``scan_en`` and the next capture edge.
-
-Abstracts
----------
-
-Each partition's LEF and Liberty views come from ``make abstract-cluster_tile`` and ``make abstract-cluster_merger``
-(build/PARTITION/abstract/). Each corner's view (SS, TT, FF) is written in a session of its own from the functional
-SDC without its ``set_driving_cell`` line, so the fast view carries the fast clock-to-output and no driver delay is
-counted twice. ``make abstract-routed-cluster_tile`` and ``make abstract-routed-cluster_merger`` write the same views from the
-routed layouts, with propagated clocks and extracted wires (build/PARTITION/abstract_routed/); the top is routed and
-signed off against those. The SRAMs have a typical view only, so every figure that rests on them is an estimate
-too.
 
 Power
 -----
@@ -94,14 +184,15 @@ and 2 mW for the calibration SRAM. The stand-in SRAMs' Liberty gives 10.9 and 6.
 count in full. The top counts each partition at its own run's power with its SRAMs at the assumed figures (tile
 52.53 mW, merger 15.43 mW, in signoff/supercluster_builder.toml). The drops are:
 
-=============== ======== ======== ==================================================
-Level           VDD      VSS      Run
-=============== ======== ======== ==================================================
-cluster_tile    0.74%    0.60%    runs/signoff_cluster_tile.rst (SRAMs at Liberty)
-cluster_merger  0.58%    0.50%    runs/signoff_cluster_merger.rst (SRAMs at Liberty)
-top             1.17%    1.04%    ``--only ir`` on the layout of commit ``1f62c3f``
-top             1.87%    1.66%    the same, partitions at their own runs' power
-=============== ======== ======== ==================================================
+=============== ========= ==================================================
+Level           Drop      Run
+=============== ========= ==================================================
+cluster_tile    0.92%     whole run of run 2 (SRAMs at Liberty), limit 1.0%
+cluster_merger  0.61%     whole run of run 2 (SRAMs at Liberty), limit 1.0%
+top             1.17%     ``--only ir`` on the layouts of commit ``1f62c3f``
+                          (VDD, 1.04% VSS), limit 2.0%; not run on run 2
+top             1.87%     the same, partitions at their own runs' power
+=============== ========= ==================================================
 
 Sign-off draws a partition's current at the middle of each of its pin shapes, not where its own straps meet them, so
 the top's figure is pessimistic near the partitions' centre lines.
@@ -113,3 +204,60 @@ Reset and start-up
 ``sb_ready`` shows. Configuration packets sent before the first event are decoded, so the thresholds, the window table
 and the calibration table can be loaded between reset and the first sof. The calibration table has no reset value and
 must be loaded before its superclusters are used.
+
+Scan
+----
+
+Every flop is a scan flop, and every chain stays inside its level:
+
+=============== ======== ============== ================================================================
+Level           Chains   Flops a chain  Ports
+=============== ======== ============== ================================================================
+cluster_tile    56       395 to 396     ``scan_in[55:0]``, ``scan_out[55:0]`` on the north edge
+cluster_merger  36       330 to 331     ``scan_in[35:0]``, ``scan_out[35:0]`` at the east end of the south edge
+top's own       8        169 to 170     among the top's ``scan_in[267:0]`` and ``scan_out[267:0]``
+=============== ======== ============== ================================================================
+
+The top wires every partition chain straight to a pair of its own ports, so the top has 268 chains of at most 396
+flops. ASAP7's scan flop has only an inverting output, so a chain may invert, and ``make check-scan-shift-all`` shifts
+through every chain of each placed netlist. ``scan_en`` is held at 0 in ``func`` and timed in ``shift`` at 10 ns.
+
+SRAM stand-ins
+--------------
+
+The tower store uses four fakeregfile_128x64 in each tile and the calibration table one fakeram7_256x32 in the merger.
+They are the kit's stand-ins, with behavioural models of our own (tb/macros/) and the kit's LEF and Liberty. The
+Liberty has a typical corner only, so the paths that touch an SRAM carry a 10% derate in place of a corner and are
+estimates, and so is the SRAMs' power. At the top the sign-off deck reads inside the stand-ins, which have no layout
+(Open items).
+
+Hand-off views
+--------------
+
+``make handoff`` writes one folder for each level under build/handoff/ from the final layouts: the GDS (the top's with
+both partitions merged), the final netlist, the SDC of each mode as signed off, the pin-order table, a manifest with
+each file's sha256 and the commit it was built from, and
+
+- for a partition, its LEF and its Liberty at SS, TT and FF from the routed layout, each written in a session of its
+  own corner from the functional SDC without ``set_driving_cell``, and the SPEF of each corner;
+- for the top, its SPEF at SS, TT and FF and budgets.json.
+
+The kit has one extraction rule set, so the SPEF of every corner carries the same wires. The SDC files source
+/opt/signoff/sdc.tcl, the sign-off command's helper, for ``at_mean_arrival``. None of these files is committed.
+
+Open items
+----------
+
+- The top's drc is open on rule M4.W.3, a ``tool:`` row in signoff/pending: at the top the deck reads inside the
+  tiles' SRAM stand-ins, which have no layout, so the grid's via pads on their 96 nm M4 rails stand alone (746 markers
+  in the whole run on the layouts of commit ``1f62c3f``). ``make check-top-drc-markers`` stands in.
+- The top's whole sign-off run has not been made on the layouts of run 2. Its last one (layouts of commit ``1f62c3f``)
+  gave SIGNOFF OPEN on that row alone.
+- The clock means at SS lie at 500 to 516 ps, 50 to 66 ps later than the target of about 450 ps (table above). The
+  tree builder aims its leaves at the SDC's 80 ps clock-path limit, where it aimed at 37.5 ps before the limit was
+  set. The merger's own insertion (146 ps at SS) lies under the stated 150 ps. Insertion stays under 650 ps and the
+  skews inside their limits.
+- The top's IR-drop run counts the partitions at 52.53 and 15.43 mW, from their earlier runs. Run 2 reads 82.41 mW for
+  the tile and 19.76 mW for the merger at their own power, so the tile's figure is 1.71 mW lower and the merger's
+  0.32 mW higher.
+- The SRAMs are stand-ins with a typical view only (above).

@@ -1,32 +1,32 @@
 name,figure,value
 cluster_merger,bench_event_interval_cycles,324
 cluster_merger,bench_latency_cycles,417
-cluster_merger,cell_area_um2,6935.59
+cluster_merger,cell_area_um2,6966.7
 cluster_merger,core_area_um2,12283
 cluster_merger,die_area_um2,13644.9
 cluster_merger,excepted_endpoints,0
 cluster_merger,exceptions,1
-cluster_merger,hold_slack_ns,0.006407
+cluster_merger,hold_slack_ns,0.009632
 cluster_merger,period_ns,0.693
-cluster_merger,power_mw,19.44
-cluster_merger,setup_slack_ns,0.024446
-cluster_merger,synth_cells,32459
+cluster_merger,power_mw,19.7614
+cluster_merger,setup_slack_ns,0.025522
+cluster_merger,synth_cells,32648
 cluster_merger,timed_endpoints,60295
-cluster_merger,wire_length_um,220183
+cluster_merger,wire_length_um,222034
 cluster_tile,bench_event_interval_cycles,324
 cluster_tile,bench_latency_cycles,417
-cluster_tile,cell_area_um2,14151.3
+cluster_tile,cell_area_um2,14186.1
 cluster_tile,core_area_um2,22984.1
 cluster_tile,die_area_um2,24312.6
 cluster_tile,excepted_endpoints,0
 cluster_tile,exceptions,1
-cluster_tile,hold_slack_ns,0.000715
+cluster_tile,hold_slack_ns,0.00657
 cluster_tile,period_ns,0.693
-cluster_tile,power_mw,84.1211
-cluster_tile,setup_slack_ns,0.011431
-cluster_tile,synth_cells,73341
+cluster_tile,power_mw,82.4136
+cluster_tile,setup_slack_ns,0.035617
+cluster_tile,synth_cells,73761
 cluster_tile,timed_endpoints,113532
-cluster_tile,wire_length_um,592188
+cluster_tile,wire_length_um,591490
 supercluster_builder,bench_event_interval_cycles,324
 supercluster_builder,bench_latency_cycles,417
 supercluster_builder,cell_area_um2,1215.14
