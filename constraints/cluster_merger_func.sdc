@@ -45,7 +45,7 @@ set_input_delay {*}$outside -min 50 [get_ports cluster_*]
 
 # table requests and readback
 set_input_delay {*}$outside -max 400 [get_ports cfg_*]
-set_input_delay {*}$outside -min 30 [get_ports cfg_*]
+set_input_delay {*}$outside -min 25 [get_ports cfg_*]
 set_output_delay {*}$outside -max 400 [get_ports rb_*]
 set_output_delay {*}$outside -min -30 [get_ports rb_*]
 
@@ -55,7 +55,7 @@ set_output_delay {*}$outside -min -30 [get_ports out_*]
 
 # reset
 set_input_delay {*}$outside -max 400 [get_ports rst_n]
-set_input_delay {*}$outside -min 30 [get_ports rst_n]
+set_input_delay {*}$outside -min 25 [get_ports rst_n]
 
 # scan ports
 # scan_out shares the top's 350 ps sideband budget at its port, so the chain's last flop gets 152 ps to the pin.

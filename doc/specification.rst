@@ -314,6 +314,11 @@ the trees are built to meet it at SS. The limit is set by these figures:
 - A buffer's output slew at SS is about 1.5 times its slew at TT, so 80 ps at SS is about 53 ps at TT, inside the sign-off
   command's own 60 ps limit on clock pins at TT.
 
+The limit bounds the trees; it is not their aim. The tree builder aims its leaves at the SDC's clock-path limit unless
+it is given its own, and aimed at 80 ps it built longer, slower leaves that put every mean arrival some 50 ps behind the
+target of about 450 ps at SS. The trees are therefore built aiming at 37.5 ps on their leaves, the pace at which the
+clock buffers drive their usual loads, and the 80 ps limit is left as margin for the slowest pin.
+
 ``make check-clock-slew-all`` reads the slew at every pin of every clock tree on the final layout (the clock port, every
 buffer, clock gate, flop and SRAM clock pin, and at the top the partitions' clock pins) at SS, TT and FF in both modes, and
 fails where one is over.
@@ -335,6 +340,7 @@ every data output                       ``func``  0.400    -0.030    required be
 tile ``cluster_`` outputs               ``func``  0.450    -0.030    the long feed to the merger
 merger ``cluster_`` inputs              ``func``  0.440    0.050     the long feed from the tiles
 ``rst_n``                               ``func``  0.400    0.030     as a data input
+merger ``cfg_`` inputs, ``rst_n``       ``func``  0.400    0.025     the top's registers beside the merger
 ``scan_en``, ``scan_in``                ``func``  0.400    0.000     test controller and the top's wire
 ``scan_out``                            ``func``  0.520    0.000     shares the top's sideband budget
 every input, ``scan_out``               ``shift`` 6.0      0.0       test controller and the top's wire
@@ -353,7 +359,8 @@ Path class                          mode      ends of the top's share           
 =================================== ========= ========================================= ========== ==========
 tile to tile (eta, phi, diagonal)   ``func``  output pin to input pin                   128        -5
 tile to merger (``cluster_``)       ``func``  output pin to input pin                   218        20
-top to tile, top to merger          ``func``  top register's clock to the input pin     400        30
+top to tile                         ``func``  top register's clock to the input pin     400        30
+top to merger                       ``func``  top register's clock to the input pin     400        25
 merger to top (``out_``, ``rb_``)   ``func``  output pin to the top register            360        -10
 top scan input to a partition       ``func``  top port to the input pin                 none       0
 partition scan output to the top    ``func``  output pin to the top port                170        0
@@ -373,7 +380,9 @@ a share of -5 ps there. The ``cluster_`` feed runs about 150 um from the tiles' 
 to the merger, so there the tile keeps 0.693 - 0.450 - 0.021 = 0.222 ns, the merger 0.232 ns and the top
 693 - 21 - 222 - 232 = 218 ps. The merger's ``cluster_`` inputs assume 50 ps of that feed for hold, which saves the hold
 buffers that would otherwise lengthen its input paths, so the top must give at least 50 - 30 = 20 ps there. Into a
-partition the top must deliver the data inside the receiver's input window of 30 to 400 ps. Into the top's own
+partition the top must deliver the data inside the receiver's input window of 30 to 400 ps. The top's configuration and
+reset registers for the merger stand in the top's own region beside it, where their shortest wires came within a
+picosecond of 30 ps at FF; the merger's ``cfg_`` inputs and ``rst_n`` therefore assume 25 ps. Into the top's own
 registers a partition's data leaves by 272 ps, so the top has 400 ps less the register's setup time (up to 40 ps at
 SS), and it holds with the sender's 30 ps guarantee if the top's share is above its registers' hold time (up to 12 ps at
 FF) plus the 8 ps hold uncertainty, less 30 ps. A partition's ``scan_out`` reaches its pin by

@@ -58,8 +58,10 @@ foreach inst [$block getInsts] {
 }
 
 # CLOCK TREE
+# The tree builder aims its leaves at the SDC's clock-path limit unless told otherwise, and at 80 ps the
+# top's own registers came 50 ps later than at the libraries' own pace. It aims at that pace instead.
 set stage_start [clock seconds]
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_slew $clock_leaf_slew
 puts "time: clock tree [expr {[clock seconds] - $stage_start}] s"
 
 # Each SRAM's clock pins get a buffer of their own beside them, fed from the net above that

@@ -58,6 +58,7 @@ set repair_max_fanout  32
 
 # CLOCK TREE
 set clock_wire_layer   M5
+set clock_leaf_slew    37.5   ;# ps at the register clock pins, the libraries' own pace; the SDC's limit is 80
 set clock_buffers      {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_root_buffer  BUFx16f_ASAP7_75t_SL
 set clock_gate_cell    ICGx4_ASAP7_75t_SL
