@@ -431,7 +431,10 @@ Partitions route on M1 to M6 with their supply pins on M6. The top routes signal
 partitions, while horizontal top wires run only in channels and the top's own region. The top's M8 and M9 mesh covers the
 die and joins the partitions' M6 pins through M7. The sources are the chip's bump pads over the block, 16 um pads on a
 50 um pitch for each rail, interleaved. The 3% static IR-drop limit is shared as 2.0% at the top and 1.0% in each
-partition, at 3 mW for each tower-store SRAM and 2 mW for the calibration SRAM.
+partition, at 3 mW for each tower-store SRAM and 2 mW for the calibration SRAM. The top's drop counts each partition at
+its power budget: 55 mW for a tile and 17 mW for the merger, their SRAMs at those figures. The stand-ins' Liberty gives
+10.9 and 6.0 mW a SRAM, which the partitions' own runs count in full, so a tile's own run must read at most 86.6 mW and
+the merger's at most 21.0 mW.
 
 Scan
 ----

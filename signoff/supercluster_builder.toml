@@ -59,9 +59,11 @@ names = ["sc_data[63]"]
 reason = "bit 63 is zero in every word of the output stream (supercluster, trailer and readback words); the port keeps the stream's 64-bit width"
 
 # PARTITION POWER FOR THE DROP
-# The IR-drop limit assumes 3 mW for each tower-store SRAM and 2 mW for the calibration SRAM. The stand-ins' Liberty
-# gives 10.9 and 6.0 mW, so each partition counts at its own run's power with its SRAMs at the assumed figures:
-# tile 84.12 - 43.59 + 4 x 3 mW, merger 19.44 - 6.01 + 2 mW (runs/signoff_cluster_tile.rst, runs/signoff_cluster_merger.rst).
+# The IR-drop limit assumes 3 mW for each tower-store SRAM and 2 mW for the calibration SRAM. Each partition counts
+# at its power budget, its own run's power with its SRAMs at those figures and then some margin (specification,
+# "Routing and power"): a tile at most 55 mW, the merger at most 17 mW. The stand-ins' Liberty gives 10.9 and 6.0 mW
+# a SRAM, which the partitions' own runs count in full, so a tile meets its budget while its own run reads at most
+# 55 + 4 x (10.9 - 3) = 86.6 mW, and the merger while its run reads at most 17 + (6.0 - 2) = 21.0 mW.
 [power]
-macro_mw.cluster_tile = 52.53
-macro_mw.cluster_merger = 15.43
+macro_mw.cluster_tile = 55.0
+macro_mw.cluster_merger = 17.0
