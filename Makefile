@@ -279,7 +279,8 @@ include flow/handoff.mk
 
 # SIGN-OFF
 # Every level rebuilt to its GDS from the committed files, the sign-off command's whole run at each level (the
-# partitions first, since the top's run reads their verdicts), then the project's own checks. SIGNOFF_RECORD=--record
+# partitions first, since the top's run reads their verdicts), then the project's own checks, every one of them run
+# even after one fails, so that each result is on record. SIGNOFF_RECORD=--record
 # writes the figures to runs/signoff.csv.
 SIGNOFF_RECORD ?=
 OWN_CHECKS := check-floorplan-all check-reset-x check-exchange-latency check-scan-shift-all check-routed-all \
@@ -301,7 +302,7 @@ top-pin-order: final-supercluster_builder
 
 .PHONY: signoff
 signoff: signoff-supercluster_builder
-	$(MAKE) $(OWN_CHECKS)
+	$(MAKE) -k $(OWN_CHECKS)
 
 # At the top the deck reads inside the tiles' SRAM stand-ins, which have no layout (signoff/pending). For that one
 # rule, every marker of the top's whole run must lie over an SRAM.
