@@ -10,7 +10,8 @@ budget_tables_args = --clock-budgets $(CLOCK_BUDGETS_FILE) --partition-budgets $
   $(foreach p,cluster_tile cluster_merger,--ports $(p)=$(RTL_DIR)/$(p).sv \
     $(foreach mode,func shift,--sdc $(p):$(mode)=$(call constraints_of,$(p),$(mode)))) \
   $(foreach corner,$(BUDGET_TABLES_CORNERS),--shares $(corner)=$(BUDGETS_DIR)/budgets_$(corner).tsv \
-    --flat-timing $(corner)=$(FLAT_TIMING_DIR)/flat_timing_$(corner).rpt)
+    --flat-timing $(corner)=$(FLAT_TIMING_DIR)/flat_timing_$(corner).rpt) \
+  $(foreach p,cluster_tile cluster_merger,--own-insertion $(p)=$(BUILD)/$(p)/abstract_routed/$(p)_insertion.txt)
 
 .PHONY: budget-tables
 budget-tables:

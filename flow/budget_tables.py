@@ -28,8 +28,11 @@ SDC_OTHER_COMMANDS = ("set_clock_uncertainty", "set_propagated_clock", "set_max_
 
 DEFINITIONS = {
     "units": "Every time is in ps.",
-    "insertion_min_ps, insertion_max_ps": "The stated own insertion of a partition from its clock pin. The flat run "
-                                          "reports arrivals from the root only, so insertion_from_clock_pin_ps is null.",
+    "insertion_min_ps, insertion_max_ps": "The stated own insertion of a partition from its clock pin.",
+    "insertion_from_clock_pin_ps": "The measured own insertion of a partition at SS: its mean clock arrival over its "
+                                   "sinks from its clock pin, in the session that writes its routed SS timing view "
+                                   "(extracted wires, propagated clock). It is not measured at FF (null), nor at the "
+                                   "top's own registers.",
     "sink_spread_ps": "The stated largest distance of a sink from the level's mean clock arrival.",
     "target_ps, target_spread_ps": "The stated target for every mean clock arrival from the root, and the largest "
                                    "distance of a mean from it.",
@@ -189,6 +192,23 @@ def read_flat_timing(path, corner, modes):
                 if (mode, prefix + instance) not in figures:
                     problem(path, 0, "no figure %s_%s_%s%s" % (corner, mode, prefix, instance))
     return figures
+
+
+def read_own_insertion(path, level):
+    """A partition's own mean insertion at SS, one figure in a file of one line."""
+    lines = read_source(path, "own insertion of %s at SS" % level)
+    if lines is None:
+        return None
+    figures = [(line, text.strip()) for line, text in lines if text.strip()]
+    try:
+        value = number(figures[0][1]) if len(figures) == 1 else None
+    except ValueError:
+        value = None
+    if value is None or value <= 0:
+        problem(path, figures[0][0] if figures else 0, "not one positive figure in ps: %r"
+                % " ".join(text for _, text in figures))
+        return None
+    return value
 
 
 # PORTS
@@ -578,7 +598,7 @@ def heading(text):
     return [text, "~" * len(text), ""]
 
 
-def rst_clock(stated, measured, modes):
+def rst_clock(stated, measured, modes, own_insertion):
     first = modes[0]
     header = ["Level", "Instance"] + ["%s %s (ps)" % (corner, kind) for corner in CORNERS
                                       for kind in ("stated", "measured")]
@@ -617,8 +637,16 @@ def rst_clock(stated, measured, modes):
                       "largest distance of a sink from the level's mean. The measured one is the flat run's skew, "
                       "the latest sink less the earliest, which is at least that distance and at most twice it.")
     text += simple_table(header, rows) + [""]
-    text += paragraph("The partitions' own insertion from their clock pins is stated as %s. The flat run does not "
-                      "measure it. %s" % (" and ".join(own), modes_note))
+    found = []
+    for level in PARTITIONS:
+        low, high = stated[("SS", level)]["insertion_min_ps"], stated[("SS", level)]["insertion_max_ps"]
+        value = own_insertion[level]
+        outside = (low is not None and value < low) or (high is not None and value > high)
+        found.append("%s %.1f ps%s" % (level, value, ", outside its stated range" if outside else ""))
+    text += paragraph("The partitions' own insertion from their clock pins is stated as %s. At SS it is measured as the "
+                      "mean arrival at a partition's sinks from its clock pin, in the session that writes its routed "
+                      "SS timing view: %s. It is not measured at FF. %s" % (" and ".join(own), ", ".join(found),
+                                                                            modes_note))
     return text
 
 
@@ -684,6 +712,8 @@ def main():
                         help="measured shares of a corner (TSV)")
     parser.add_argument("--flat-timing", action="append", default=[], metavar="CORNER=PATH",
                         help="flat timing figures of a corner")
+    parser.add_argument("--own-insertion", action="append", default=[], metavar="LEVEL=PATH",
+                        help="a partition's own mean insertion at SS from its routed view session")
     parser.add_argument("--json", help="machine-readable tables")
     parser.add_argument("--rst", help="the same as reStructuredText tables")
     args = parser.parse_args()
@@ -697,6 +727,7 @@ def main():
     port_paths = pairs(args.ports, "--ports")
     share_paths = pairs(args.shares, "--shares")
     flat_paths = pairs(args.flat_timing, "--flat-timing")
+    own_paths = pairs(args.own_insertion, "--own-insertion")
     modes = []
     for key in sdc_paths:
         level, _, mode = key.partition(":")
@@ -708,7 +739,7 @@ def main():
         sys.exit("budget_tables: no --sdc is given")
     wanted = {"--sdc": (set(sdc_paths), set("%s:%s" % (level, mode) for level in PARTITIONS for mode in modes)),
               "--ports": (set(port_paths), set(PARTITIONS)), "--shares": (set(share_paths), set(CORNERS)),
-              "--flat-timing": (set(flat_paths), set(CORNERS))}
+              "--flat-timing": (set(flat_paths), set(CORNERS)), "--own-insertion": (set(own_paths), set(PARTITIONS))}
     for option, (given, needed) in wanted.items():
         if given != needed:
             sys.exit("budget_tables: %s must name exactly %s" % (option, " ".join(sorted(needed))))
@@ -716,6 +747,7 @@ def main():
     # READING
     stated_clock = read_clock_budgets(args.clock_budgets)
     flat = {corner: read_flat_timing(flat_paths[corner], corner, modes) for corner in CORNERS}
+    own_insertion = {level: read_own_insertion(own_paths[level], level) for level in PARTITIONS}
     ports = {level: read_ports(port_paths[level], level) for level in PARTITIONS}
     sdcs = {}
     for level in PARTITIONS:
@@ -754,7 +786,7 @@ def main():
                     mean = flat[corner][(mode, "insertion_mean_" + instance)]
                     found = {"mean_arrival_ps": mean, "distance_from_target_ps": round(mean - budget["target_ps"], 1),
                              "sink_skew_ps": flat[corner][(mode, "skew_" + instance)],
-                             "insertion_from_clock_pin_ps": None}
+                             "insertion_from_clock_pin_ps": own_insertion.get(level) if corner == "SS" else None}
                     measured_clock[(corner, mode, instance)] = found
                     entry["measured"].append(dict(instance=instance, mode=mode, **found))
             clock_latency.append(entry)
@@ -798,7 +830,7 @@ def main():
                   "shares": share_classes}
         write(args.json, json.dumps(tables, indent=2) + "\n")
     if args.rst:
-        text = rst_clock(stated_clock, measured_clock, modes) + rst_ports(port_rows, modes) + rst_shares(share_classes)
+        text = rst_clock(stated_clock, measured_clock, modes, own_insertion) + rst_ports(port_rows, modes) + rst_shares(share_classes)
         write(args.rst, "\n".join(text).rstrip() + "\n")
     print("budget_tables: %d clock rows, %d port classes, %d share classes from %d sources"
           % (len(INSTANCES), len(port_rows), len(share_classes), len(sources)))
