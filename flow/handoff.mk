@@ -44,7 +44,8 @@ handoff_top_args = $(foreach corner,$(HANDOFF_CORNERS), \
     --made-from $(call handoff_final,supercluster_builder).gds=$(call handoff_final,$(p)).gds) \
   --committed-pin-order $(PIN_ORDER_COMMITTED) --note "$(HANDOFF_NOTE_TOP)" $(handoff_budget_args)
 
-# The budget tables come from make budget-tables, which must be run again after the checks that measure them.
+# The budget tables are written again from the figures of check-budgets and check-flat-timing as they stand,
+# which must have been run on the final layouts.
 handoff_budget_tables = $(BUDGET_TABLES_DIR)/budgets.json
 handoff_budget_args = --copy budgets.json=$(handoff_budget_tables) \
   $(foreach corner,$(BUDGET_TABLES_CORNERS), \
@@ -66,7 +67,7 @@ endef
 
 define handoff_rules
 .PHONY: handoff-$(1)
-handoff-$(1):
+handoff-$(1): $(if $(filter supercluster_builder,$(1)),budget-tables)
 	@python3 flow/handoff.py --check $$(call handoff_args,$(1))
 	$(if $(filter supercluster_builder,$(1)),$$(handoff_top_spef))
 	@python3 flow/handoff.py $$(call handoff_args,$(1))
