@@ -1,4 +1,4 @@
-Budgets between partitions and clock-path slew (runs 32 to 35)
+Budgets between partitions and clock-path slew (runs 32 to 36)
 ==============================================================
 
 Runs 32 to 35 rebuilt every level from synthesis to GDS in a build folder of their own, after the budget and slew
@@ -77,3 +77,48 @@ hold buffers           2.45, 1.71, 2.61%      2.64, 1.65, 2.26%
 
 Slack is the flow's own routed check on extracted wires. The whole sign-off runs of these scripts are in
 runs/signoff_release.rst.
+
+Run 36: the clock trees' aim
+----------------------------
+
+make signoff run 2 (commit ``5a2d42d``) built its trees under the new 80 ps limit, and its budget tables showed every
+mean clock arrival late at SS:
+
+====================== ======================= =======================
+Mean arrival at SS     Run 2                   Stated
+====================== ======================= =======================
+u_tile_0 to u_tile_3   514.7 to 516.3 ps       425 to 475 ps
+u_merger               510.5 ps                425 to 475 ps
+top's own registers    499.7 ps                425 to 475 ps
+====================== ======================= =======================
+
+The tree builder aims its leaves at the SDC's clock-path transition limit when it is given none of its own
+(tools/README.rst), so under the 80 ps limit it built longer, slower leaves at about 62 ps, where it had aimed at
+37.5 ps before the limit was set. The trees are now built with an aim of 37.5 ps on their leaves (``clock_leaf_slew``
+in flow/settings.tcl), and the limit stays at 80 ps. With the top's tree shorter, the top's configuration registers
+reached the merger's ``cfg_`` pins 29.2 ps after their clock at FF, under the 30 ps that the merger assumed for hold;
+the merger's ``cfg_`` inputs and ``rst_n`` now assume 25 ps, and the top's share into the merger is at least 25 ps
+(commit ``b0bbab7``). Run 36 built every level so:
+
+========================== ================================== ==================================
+Figure                     Run 2                              Run 36
+========================== ================================== ==================================
+mean arrival, SS           499.7 to 516.3 ps                  442.1 to 455.0 ps
+mean arrival, FF           317.1 to 334.0 ps                  286.2 to 302.1 ps
+insertion, most, SS        531.2 ps                           465.4 ps
+port-register skew, SS     36.1 ps                            28.6 ps
+merger's own insertion, SS 146.2 ps                           146.6 ps (stated 150 to 250)
+worst clock slew, SS       64.8, 56.3, 65.8 ps                56.4, 42.6, 67.5 ps
+top into merger, FF        37.8 ps (bound 30)                 29.2 ps (bound 25)
+setup / hold at SS         +15.2 / +24.6, +27.7 / +29.0,      +18.6 / +30.5, +32.9 / +29.4,
+                           +50.6 / +32.3 ps                   +45.6 / +33.8 ps
+hold at FF                 +10.3, +11.2, +14.9 ps             +10.8, +10.0, +14.1 ps
+hold buffers               2.65, 1.71, 2.86%                  2.79, 1.80, 2.12%
+SLVT                       6.2, 9.7, 33.8%                    6.3, 8.7, 30.6%
+========================== ================================== ==================================
+
+Figures with three values are the tile's, the merger's and the top's. Setup and hold are the flow's own routed check
+on extracted wires; the arrivals, insertion and skew are from flat timing, the shares from ``make check-budgets``. The
+merger's own insertion stays 3.4 ps under the stated 150 ps (the tile's reads 219.5 ps). The top's tree gives the
+merger the rest, so its mean lies 5.0 ps from the target, but the stated range is missed, and it is listed as an open
+item.

@@ -47,9 +47,12 @@ Run   Level                Netlist      Change                           Stage  
 33    all three            8aa71a400cf9 cluster feed budgets split       final        \- / -1.1         \- / -1.1          -4.3       none          0     as runs 29, 26, 31
 34    all three            8aa71a400cf9 hold mend stage, merger 0.440    final        \-                \-                 \-         none          0     as runs 29, 26, 31
 35    all three            8aa71a400cf9 top repair aimed at the shares   final        \- / +15.2        \- / 0             +10.3      none          0     as runs 29, 26, 31
+36    all three            8aa71a400cf9 tree aimed at 37.5 ps leaves     final        \- / +18.6        \- / 0             +10.0      none          0     as runs 29, 26, 31
 ===== ==================== ============ ================================ ============ ================= ================== ========== ============= ===== ==========================
 
-Runs 29, 26 and 31 are the layouts of commit ``1f62c3f``. Runs 32 to 35 are trials of the budget and slew changes in a build
+Runs 29, 26 and 31 are the layouts of commit ``1f62c3f``. Run 36 is the trial of the clock trees' leaf aim of 37.5 ps
+with the merger's 25 ps hold assumption on ``cfg_`` and ``rst_n`` (commit ``b0bbab7``); its final DEFs are byte for byte
+those of make signoff run 3 (runs/signoff_release.rst). Runs 32 to 35 are trials of the budget and slew changes in a build
 folder of their own (runs/budgets_and_clock_slew.rst); for them Netlist is the tile's, slack and hold are the worst level's, from the
 routed check, and the record gives each level. The whole sign-off run of the committed scripts is runs/signoff_release.rst. Runs 12 to 14 used the abstracts of runs 9 and 11, and runs 3 to 6
 those of runs 1 and 2. Runs 15 to 27 and 30 are described in the records of the clock tree and routing of each level, runs 28 and 29 in the tile's sign-off record, and run 31 in the top's. Between runs 30 and 31 the top's scan wire buffers were renamed, with the same timing. Run
