@@ -901,10 +901,29 @@ def sum_end_offset(result):
     return SUM_END_CYCLES + result.sweeps * (36 // SWEEP_ROWS + 4) + ROUND_CYCLES * len(result.superclusters)
 
 
+# A one-cycle reset this many cycles after an event's word 287 meets the tiles in the middle of their partial-sum
+# return, which runs for 24 cycles after the last accumulated row. The RTL at R = 2 puts the return between 84 and
+# 107 cycles after word 287, plus one sweep time for every sweep.
+RETURN_MIDDLE_CYCLES = 96
+
+
+def return_middle_offset(result):
+    return RETURN_MIDDLE_CYCLES + result.sweeps * (36 // SWEEP_ROWS + 4)
+
+
+# Tile 3 holds twelve separate seeds, more than the event after it has there, so cluster records that tile 3
+# sent after the reset would stay in the merger as extra clusters of that event.
+def returns_event():
+    towers = blank()
+    for k in range(12):
+        put(towers, 17 + 5 * (k % 3), 38 + 8 * (k // 3), 120 + 30 * k)
+    return towers
+
+
 def case_reset(name="reset", seed=8008):
     rng = random.Random(seed)
-    stim = Stimulus(name, "reset in mid-traffic, mid-sweep and in the merger's sum at one cycle, words right after, "
-                                 "reset values")
+    stim = Stimulus(name, "reset in mid-traffic, mid-sweep, in the partial-sum return and in the merger's sum at "
+                                 "one cycle, words right after, reset values")
     register = thresholds(12, 3)
     calibration = varied_calibration(rng)
     preamble(stim, rng, register, varied_window(rng, 2, 4), calibration)
@@ -948,6 +967,18 @@ def case_reset(name="reset", seed=8008):
     register = model.THRESHOLDS_RESET
     result = model.process_event(events[5], register & 0x3FF, register >> 16, [model.WINDOW_RESET] * 64)
     stim.at(last + sum_end_offset(result))
+    stim.reset(1)
+    stim.idle(20)
+
+    # reset while the tiles return their partial sums, then a clean event
+    towers = returns_event()
+    last = stim.event(towers) + model.EVENT_WORDS - 1
+    result = model.process_event(towers, register & 0x3FF, register >> 16, [model.WINDOW_RESET] * 64)
+    following = model.process_event(events[0], register & 0x3FF, register >> 16, [model.WINDOW_RESET] * 64)
+    check(result.tiles[3].seeds_kept > following.tiles[3].seeds_kept,
+          "tile 3 keeps %d seeds before the return reset and %d after it"
+          % (result.tiles[3].seeds_kept, following.tiles[3].seeds_kept))
+    stim.at(last + return_middle_offset(result))
     stim.reset(1)
     stim.idle(20)
     stim.event(events[0])
