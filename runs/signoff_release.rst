@@ -64,3 +64,88 @@ Not run: the top's whole sign-off on these layouts, check-top-drc-markers, ``mak
 about 450 ps. A trial of the same scripts with the tree builder's leaves aimed at 37.5 ps placed them at 442 to 455 ps
 and kept every routed check, but put the top's feed to the merger's ``cfg_`` pins at 29.2 ps against its 30 ps share
 at FF. That change is not in this run.
+
+Run 3 (commit ``0b49110``, figures recorded)
+---------------------------------------------
+
+``make -j 2 signoff THREADS=6 SIGNOFF_RECORD=--record``, then ``make -j 2 handoff THREADS=6``, in a fresh clone. It
+carried the trees' leaf aim of 37.5 ps, the merger's 25 ps hold assumption on ``cfg_`` and ``rst_n`` (run 36 of
+runs/runs.rst) and the partitions' power budgets in the top's IR-drop run. make signoff ended after 96 minutes with exit
+code 0 (part of the time beside a CI rehearsal and two release runs)::
+
+   SIGNOFF PASS cluster_merger: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS cluster_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN supercluster_builder (not signed off): 29 passed; open: drc; not applicable: frozen, antenna, faults, record
+   check_drc_markers: 914 M4.W.3 markers, 17 SRAM footprints
+   check_drc_markers: PASS
+
+The record check does not judge a run that writes the record. The top's only open item is rule M4.W.3, tried again
+under version 1.6d of the sign-off command: 914 markers, every one over an SRAM stand-in, the row of signoff/pending.
+Every own check passed; their figures are those of run 4 below, which built the same layouts. runs/signoff.csv holds
+this run's figures (commit ``a17eb3e``).
+
+make handoff then stopped at the top with ``missing input: build/budget_tables/budgets.json``, because only make
+budget-tables wrote the tables. The top's hand-off now writes them itself (commit ``669e348``), and with that change it
+wrote its 10 files on this run's build.
+
+On this run's build, ``signoff run --release`` gave::
+
+   SIGNOFF PASS cluster_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cluster_merger: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Their record check passed against the figures that the run had just written.
+
+Run 4 (commit ``669e348``, release 1.0)
+---------------------------------------
+
+``make -j 2 signoff THREADS=6``, then ``make -j 2 handoff THREADS=6``, in a fresh clone of release 1.0 with an empty
+build folder. make signoff ended after 102.5 minutes with exit code 0 (beside release runs on run 3's build), and
+make handoff 5 seconds later with exit code 0::
+
+   SIGNOFF PASS cluster_merger: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cluster_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF OPEN supercluster_builder (not signed off): 30 passed; open: drc; not applicable: frozen, antenna, faults
+   check_drc_markers: 914 M4.W.3 markers, 17 SRAM footprints
+   check_drc_markers: PASS
+   handoff: cluster_merger: 13 files in build/handoff/cluster_merger
+   handoff: cluster_tile: 13 files in build/handoff/cluster_tile
+   handoff: supercluster_builder: 10 files in build/handoff/supercluster_builder
+
+Every level's record check passed against runs/signoff.csv of run 3. The final DEFs of all three levels are byte for
+byte those of run 3, and the own checks printed the same lines. The top's manifest names commit ``669e348`` with a
+clean working tree, and its pin order equals the committed table. The sign-off command's drc ran its deck on a sample
+of each die's windows, as it does by default: 36 of 162 at the tile, 52 of 256 at the merger and 264 of 1320 at the
+top.
+
+============================== =====================================================================================
+Own check                      Result
+============================== =====================================================================================
+check-floorplan-all            every level passes; utilization 63.8% (tile) and 57.7% (merger) placed, channels
+                               11.88 to 11.92 um
+check-reset-x                  pass
+check-exchange-latency         pass: label latency 2 cycles, event interval 324, latency 417 (workload case)
+check-scan-shift-all           pass: 56 chains of 395 to 396 (tile), 36 of 330 to 331 (merger), 8 of 169 to 170
+check-routed-all               pass: setup / hold at SS +18.6 / +30.5 (tile), +32.9 / +29.4 (merger), +45.6 / +33.8
+                               ps (top); hold at FF +10.8, +10.0, +14.1 ps
+check-shares-all               hold buffers 2.79%, 1.80%, 2.12%; SLVT 6.3%, 8.7%, 30.6%
+check-flat-timing              no setup or hold misses at SS or FF in either mode; insertion at most 465.4 ps (SS),
+                               skew 30.0 (tile), 20.9 ps (merger), 28.6 ps at the port registers (SS)
+check-budgets                  every class within its share at SS and FF, both modes; top into merger 29.2 ps at FF
+                               (bound 25)
+check-clock-slew-all           worst 56.4 (tile), 42.6 (merger), 67.5 ps (top) at SS, limit 80
+equiv-all                      every level's final netlist equivalent to its RTL with scan_en low
+check-top-drc-markers          pass: all 914 M4.W.3 markers over the 17 SRAM stand-ins
+============================== =====================================================================================
+
+The whole runs read: tile setup +21.1 ps, hold +10.5 ps, 85.56 mW, IR drop 0.91%; merger setup +25.6 ps, hold
++4.7 ps, 19.67 mW, IR drop 0.68%; top setup +48.8 ps, hold +10.8 ps, 241.83 mW with the partitions at their budgets,
+IR drop 1.22%. The die areas are 24,312.6, 13,644.9 and 130,095.9 um2, within their goals.
+
+``signoff run --release`` on run 3's build gave for the top::
+
+   FAIL  drc          3 of 4 items passed, 4599 s
+           fail rule/M4.W.3: 914 of 'M4 vertical width may not be an even integer multiple of its minimum width' ...
+   SIGNOFF FAIL supercluster_builder (not signed off): 30 passed; failed: drc; not applicable: frozen, antenna, faults
+
+A release admits no pending row, so the top cannot pass it while the M4.W.3 row is open. On this run's build the
+merger's ``--release`` run gave SIGNOFF PASS (29 passed).
