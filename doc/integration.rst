@@ -7,8 +7,8 @@ calibrated superclusters on a 64-bit stream at the same edge. It is one hard mac
 four hardened tiles (cluster_tile) and a hardened merger (cluster_merger). It is handed over as the views that
 ``make handoff`` writes (below), the pin order in doc/pin_order_supercluster_builder.tsv and the budget tables below.
 
-Figures are from the layouts of ``make signoff`` run 2 of runs/signoff_release.rst (commit ``5a2d42d``) and from the own
-checks run on them, unless a section names another run.
+Figures are from ``make signoff`` run 4 of runs/signoff_release.rst, a clean checkout of release 1.0 (commit
+``669e348``), and from the own checks that it ran, unless a section names another run.
 
 Outline and partitions
 ----------------------
@@ -58,8 +58,9 @@ Clocking
 The root is the ``clk`` pin in the middle of the south edge. The top's tree runs north in the central channel. It taps
 the top's own registers and the merger near the root, and reaches the four tile clock pins at the centre of the
 block on mirror-symmetric branches. Each partition's clock pin drives its own tree, and the tile's SRAM clock pins hang
-on its register tree. The clock-path slew is limited to 80 ps at every corner (specification, Clock-path slew). The
-worst pins of run 2 read 64.8 ps (tile), 56.3 ps (merger) and 65.8 ps (top) at SS (``make check-clock-slew-all``).
+on its register tree. The clock-path slew is limited to 80 ps at every corner (specification, Clock-path slew), and the
+trees are built aiming at 37.5 ps on their leaves. The worst pins of run 4 read 56.4 ps (tile), 42.6 ps (merger) and
+67.5 ps (top, on its trunk) at SS (``make check-clock-slew-all``).
 
 The budgets and the flat run's figures are in the clock latency table below. Insertion is at most 650 ps to every flop
 and SRAM clock pin, and the skew limits are 60 ps in a partition and 120 ps across the hierarchy at the partition port
@@ -94,19 +95,21 @@ anywhere in its range, the target plus or minus the distance allowed, and a meas
 from the target. The stated spread is the largest distance of a sink from the level's mean. The measured one is the
 flat run's skew, the latest sink less the earliest, which is at least that distance and at most twice it.
 
-==================== ============= =============== ==================== =============== ====================
-Level                Instance      SS stated (ps)  SS measured (ps)     FF stated (ps)  FF measured (ps)
-==================== ============= =============== ==================== =============== ====================
-cluster_tile         u_tile_0      425 to 475 / 25 516.3 (+66.3) / 22.7 275 to 325 / 25 334.0 (+34.0) / 18.6
-cluster_tile         u_tile_1      425 to 475 / 25 515.2 (+65.2) / 22.7 275 to 325 / 25 333.4 (+33.4) / 18.6
-cluster_tile         u_tile_2      425 to 475 / 25 515.6 (+65.6) / 22.7 275 to 325 / 25 333.6 (+33.6) / 18.6
-cluster_tile         u_tile_3      425 to 475 / 25 514.7 (+64.7) / 22.7 275 to 325 / 25 333.2 (+33.2) / 18.6
-cluster_merger       u_merger      425 to 475 / 25 510.5 (+60.5) / 19.2 275 to 325 / 25 327.2 (+27.2) / 15.2
-supercluster_builder own registers 425 to 475 / 25 499.7 (+49.7) / 28.9 275 to 325 / 25 317.1 (+17.1) / 14.7
-==================== ============= =============== ==================== =============== ====================
+==================== ============= =============== =================== =============== ====================
+Level                Instance      SS stated (ps)  SS measured (ps)    FF stated (ps)  FF measured (ps)
+==================== ============= =============== =================== =============== ====================
+cluster_tile         u_tile_0      425 to 475 / 25 443.7 (-6.3) / 30.0 275 to 325 / 25 293.7 (-6.3) / 18.9
+cluster_tile         u_tile_1      425 to 475 / 25 443.8 (-6.2) / 30.0 275 to 325 / 25 293.7 (-6.3) / 18.9
+cluster_tile         u_tile_2      425 to 475 / 25 443.7 (-6.3) / 30.0 275 to 325 / 25 293.8 (-6.2) / 18.9
+cluster_tile         u_tile_3      425 to 475 / 25 443.6 (-6.4) / 30.0 275 to 325 / 25 293.6 (-6.4) / 18.9
+cluster_merger       u_merger      425 to 475 / 25 455.0 (+5.0) / 20.9 275 to 325 / 25 302.1 (+2.1) / 17.3
+supercluster_builder own registers 425 to 475 / 25 442.1 (-7.9) / 23.6 275 to 325 / 25 286.2 (-13.8) / 20.7
+==================== ============= =============== =================== =============== ====================
 
-The partitions' own insertion from their clock pins is stated as 150 to 250 ps at SS and 100 to 170 ps at FF. The flat
-run does not measure it. The measured figures are those of ``func``. Those of ``shift`` are the same.
+The partitions' own insertion from their clock pins is stated as 150 to 250 ps at SS and 100 to 170 ps at FF. At SS it
+is measured as the mean arrival at a partition's sinks from its clock pin, in the session that writes its routed SS
+timing view: cluster_tile 219.5 ps, cluster_merger 146.6 ps, outside its stated range. It is not measured at FF. The
+measured figures are those of ``func``. Those of ``shift`` are the same.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -125,10 +128,10 @@ cluster_tile   ``rst_n``                              in  400           30      
 cluster_tile   ``scan_en``, ``scan_in*``              in  400           0             6000           0
 cluster_tile   ``scan_out*``                          out 520           0             6000           0
 cluster_merger ``cluster_*``                          in  440           50            6000           0
-cluster_merger ``cfg_*``                              in  400           30            6000           0
+cluster_merger ``cfg_*``                              in  400           25            6000           0
 cluster_merger ``rb_*``                               out 400           -30           6000           -30
 cluster_merger ``out_*``                              out 400           -30           6000           -30
-cluster_merger ``rst_n``                              in  400           30            6000           0
+cluster_merger ``rst_n``                              in  400           25            6000           0
 cluster_merger ``scan_en``, ``scan_in*``              in  400           0             6000           0
 cluster_merger ``scan_out*``                          out 520           0             6000           0
 ============== ====================================== === ============= ============= ============== ==============
@@ -143,24 +146,24 @@ of none is no bound, and a dash is a figure that the check does not measure.
 ============== ===== ========= ========= ========= ========= ========= =========== ==========
 Class          Mode  Max bound Max at SS Min bound Min at SS Min at FF Setup slack Hold slack
 ============== ===== ========= ========= ========= ========= ========= =========== ==========
-eta            func  128       3.4       -5        -0.7      -0.2      227.8       71.5
-phi            func  128       1.5       -5        -0.3      0.0       233.5       67.3
-diag           func  128       9.6       -5        1.0       1.5       210.8       90.6
-tile_to_merger func  218       193.6     20        69.2      49.9      120.5       142.6
-top_to_tile    func  400       235.8     30        93.0      34.2      214.5       37.9
-top_to_merger  func  400       229.5     30        86.6      37.8      257.0       55.0
-merger_to_top  func  360       109.9     -10       11.7      7.7       354.5       52.8
-scan_in        func  none      -         0         53.3      20.4      -           28.2
-scan_out       func  170       163.0     0         81.1      54.6      53.5        59.4
-eta            shift 2000      3.4       -30       -0.7      -0.2      9534.8      71.5
-phi            shift 2000      1.5       -30       -0.3      0.0       9540.5      67.3
-diag           shift 2000      9.6       -30       1.0       1.5       9517.8      90.6
-tile_to_merger shift 2000      193.6     -30       69.2      49.9      9427.5      142.6
-top_to_tile    shift 6000      235.8     0         93.0      34.2      9521.5      37.9
-top_to_merger  shift 6000      229.5     0         86.6      37.8      9564.0      55.0
-merger_to_top  shift 5900      109.9     -10       11.7      7.7       9661.5      52.8
-scan_in        shift 6000      3994.9    0         53.3      20.4      5250.5      28.2
-scan_out       shift 3000      163.0     0         81.1      54.6      6710.5      59.4
+eta            func  128       3.3       -5        0.2       0.1       233.8       71.5
+phi            func  128       1.0       -5        0.1       0.2       225.5       71.4
+diag           func  128       62.8      -5        1.4       1.5       212.2       83.9
+tile_to_merger func  218       192.0     20        61.1      40.0      120.7       127.2
+top_to_tile    func  400       238.3     30        97.2      41.5      226.9       56.1
+top_to_merger  func  400       246.2     25        80.2      29.2      242.9       43.7
+merger_to_top  func  360       73.3      -10       10.1      14.1      367.9       48.5
+scan_in        func  none      -         0         53.2      16.1      -           17.6
+scan_out       func  170       138.2     0         69.9      49.4      65.2        56.2
+eta            shift 2000      3.3       -30       0.2       0.1       9540.8      71.5
+phi            shift 2000      1.0       -30       0.1       0.2       9532.5      71.4
+diag           shift 2000      62.8      -30       1.4       1.5       9519.2      83.9
+tile_to_merger shift 2000      192.0     -30       61.1      40.0      9427.7      127.2
+top_to_tile    shift 6000      238.3     0         97.2      41.5      9533.9      56.1
+top_to_merger  shift 6000      246.2     0         80.2      29.2      9549.9      43.7
+merger_to_top  shift 5900      73.3      -10       10.1      14.1      9674.9      48.5
+scan_in        shift 6000      4026.2    0         53.2      16.1      5360.5      17.6
+scan_out       shift 3000      138.2     0         69.9      49.4      6722.2      56.2
 ============== ===== ========= ========= ========= ========= ========= =========== ==========
 
 In ``shift`` the scan enable is timed from its 3.0 ns input delay. The test controller must leave at least one 10 ns
@@ -173,7 +176,7 @@ The supplies are VDD and VSS. Each partition has its grid on M1 to M6 with suppl
 pins through M7 straps on a 5.4 um pitch to a mesh of 2 um M8 straps (6 um pitch) and 2 um M9 straps (seven pairs to
 each 50 um) over the whole die.
 
-We assume the chip's bump pads over the block: 16 um pads on a 50 um pitch for each rail, with the columns of the two
+The block assumes the chip's bump pads over it: 16 um pads on a 50 um pitch for each rail, with the columns of the two
 rails interleaved half a pitch apart (VDD columns at x = 13.86 + 50 k um and VSS columns at x = 38.86 + 50 k um on the
 die, both in rows at y = 23.45 + 50 k um). Three M9 straps of its rail run under each pad. Sign-off feeds the top's
 grid at three points on each of those straps under each pad, listed in signoff/supercluster_builder.bumps.toml, which
@@ -181,18 +184,19 @@ grid at three points on each of those straps under each pad, listed in signoff/s
 
 The 3% static IR-drop limit is shared as 2.0% at the top and 1.0% in each partition, at 3 mW for each tower-store SRAM
 and 2 mW for the calibration SRAM. The stand-in SRAMs' Liberty gives 10.9 and 6.0 mW, which the partitions' own runs
-count in full. The top counts each partition at its own run's power with its SRAMs at the assumed figures (tile
-52.53 mW, merger 15.43 mW, in signoff/supercluster_builder.toml). The drops are:
+count in full. The top counts each partition at its power budget, 55 mW for a tile and 17 mW for the merger with their
+SRAMs at the assumed figures (signoff/supercluster_builder.toml). A tile meets its budget while its own run reads at
+most 86.6 mW, and the merger while its run reads at most 21.0 mW. The drops and powers of run 4 are:
 
-=============== ========= ==================================================
-Level           Drop      Run
-=============== ========= ==================================================
-cluster_tile    0.92%     whole run of run 2 (SRAMs at Liberty), limit 1.0%
-cluster_merger  0.61%     whole run of run 2 (SRAMs at Liberty), limit 1.0%
-top             1.17%     ``--only ir`` on the layouts of commit ``1f62c3f``
-                          (VDD, 1.04% VSS), limit 2.0%; not run on run 2
-top             1.87%     the same, partitions at their own runs' power
-=============== ========= ==================================================
+=============== ========= =========== ================================================
+Level           Drop      Power       Notes
+=============== ========= =========== ================================================
+cluster_tile    0.91%     85.6 mW     SRAMs at Liberty; drop limit 1.0%, budget 86.6 mW
+cluster_merger  0.68%     19.7 mW     SRAMs at Liberty; drop limit 1.0%, budget 21.0 mW
+top             1.22%     241.8 mW    partitions at their budgets; drop limit 2.0%
+=============== ========= =========== ================================================
+
+Power is that of the workload case at TT. The tile's 85.6 mW leaves 1.0 mW of its budget.
 
 Sign-off draws a partition's current at the middle of each of its pin shapes, not where its own straps meet them, so
 the top's figure is pessimistic near the partitions' centre lines.
@@ -249,15 +253,10 @@ Open items
 ----------
 
 - The top's drc is open on rule M4.W.3, a ``tool:`` row in signoff/pending: at the top the deck reads inside the
-  tiles' SRAM stand-ins, which have no layout, so the grid's via pads on their 96 nm M4 rails stand alone (746 markers
-  in the whole run on the layouts of commit ``1f62c3f``). ``make check-top-drc-markers`` stands in.
-- The top's whole sign-off run has not been made on the layouts of run 2. Its last one (layouts of commit ``1f62c3f``)
-  gave SIGNOFF OPEN on that row alone.
-- The clock means at SS lie at 500 to 516 ps, 50 to 66 ps later than the target of about 450 ps (table above). The
-  tree builder aims its leaves at the SDC's 80 ps clock-path limit, where it aimed at 37.5 ps before the limit was
-  set. The merger's own insertion (146 ps at SS) lies under the stated 150 ps. Insertion stays under 650 ps and the
-  skews inside their limits.
-- The top's IR-drop run counts the partitions at 52.53 and 15.43 mW, from their earlier runs. Run 2 reads 82.41 mW for
-  the tile and 19.76 mW for the merger at their own power, so the tile's figure is 1.71 mW lower and the merger's
-  0.32 mW higher.
+  tiles' SRAM stand-ins, which have no layout, so the grid's via pads on their 96 nm M4 rails stand alone (914 markers
+  in the whole run of run 4, every one over an SRAM stand-in). At the tile, where sign-off takes the stand-in as its
+  LEF pins, drc passes. ``make check-top-drc-markers`` stands in. The top's sign-off verdict is therefore SIGNOFF OPEN,
+  and the top is not signed off.
+- The merger's own insertion from its clock pin is 146.6 ps at SS, under the stated 150 to 250 ps (Clock latency,
+  above). The top's tree gives it the rest, so its mean arrival lies 5.0 ps from the target of 450 ps.
 - The SRAMs are stand-ins with a typical view only (above).
