@@ -148,4 +148,7 @@ IR drop 1.22%. The die areas are 24,312.6, 13,644.9 and 130,095.9 um2, within th
    SIGNOFF FAIL supercluster_builder (not signed off): 30 passed; failed: drc; not applicable: frozen, antenna, faults
 
 A release admits no pending row, so the top cannot pass it while the M4.W.3 row is open. On this run's build the
-merger's ``--release`` run gave SIGNOFF PASS (29 passed).
+partitions' ``--release`` runs gave::
+
+   SIGNOFF PASS cluster_merger: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cluster_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
