@@ -104,8 +104,8 @@ Accumulator, partial slots and overflow
 Each tile has 16 own slots, one per own seed index, and 48 partial slots, one for each seed of each of its three
 neighbours. A tower whose label belongs to the tile adds its ET to own slot i, where i is the label's seed index. A tower
 whose label belongs to another tile T adds its ET to partial slot {T xor t, i}. Every label of the barrel therefore has a
-slot in every tile, and no tower's ET can be dropped. We first had 16 partial slots keyed by seed index alone, but the
-reference model showed that two neighbours' clusters with the same index met in one tile in 2 of 12 events of a realistic
+slot in every tile, and no tower's ET can be dropped. An earlier plan of 16 partial slots keyed by seed index alone failed:
+the reference model showed that two neighbours' clusters with the same index met in one tile in 2 of 12 events of a realistic
 workload, so a partial overflow would have been routine.
 
 After the pass each partial slot with a non-zero sum is sent to its owning tile over the exchange link to that tile, one
