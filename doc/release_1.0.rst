@@ -33,9 +33,8 @@ supercluster_builder  SIGNOFF OPEN, open: drc (rule M4.W.3,    SIGNOFF FAIL, 30 
 
 The partitions are signed off. The top is not: its one open item is a ``tool:`` row (below), for which the own check
 ``make check-top-drc-markers`` stands in and passes. With ``--release`` nothing may be open, so the top fails it on
-that row alone. The partitions' ``--release`` runs were made on run 4's build (and on run 3's as well), and the top's on
-the build of run 3 (commit ``0b49110``), whose final layouts are byte for byte those of run 4; every record check
-passed.
+that row alone. Every ``--release`` run was made on run 4's build, and on run 3's as well, whose final layouts are
+byte for byte those of run 4; every record check passed.
 
 Targets
 -------

@@ -141,14 +141,14 @@ The whole runs read: tile setup +21.1 ps, hold +10.5 ps, 85.56 mW, IR drop 0.91%
 +4.7 ps, 19.67 mW, IR drop 0.68%; top setup +48.8 ps, hold +10.8 ps, 241.83 mW with the partitions at their budgets,
 IR drop 1.22%. The die areas are 24,312.6, 13,644.9 and 130,095.9 um2, within their goals.
 
-``signoff run --release`` on run 3's build gave for the top::
+``signoff run --release`` gave for the top, on run 3's build and again on this run's::
 
    FAIL  drc          3 of 4 items passed, 4599 s
            fail rule/M4.W.3: 914 of 'M4 vertical width may not be an even integer multiple of its minimum width' ...
    SIGNOFF FAIL supercluster_builder (not signed off): 30 passed; failed: drc; not applicable: frozen, antenna, faults
 
-A release admits no pending row, so the top cannot pass it while the M4.W.3 row is open. On this run's build the
-partitions' ``--release`` runs gave::
+A release admits no pending row, so the top cannot pass it while the M4.W.3 row is open (914 markers in both runs).
+On this run's build the partitions' ``--release`` runs gave::
 
    SIGNOFF PASS cluster_merger: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS cluster_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
