@@ -147,6 +147,7 @@ check-reset-x:
 	$(call run_check,$(CHECK_DIR)/reset_x,reset_x_tb,RESET-X)
 
 include tests/exchange_latency/exchange_latency.mk
+include tests/event_count/event_count.mk
 
 # SCAN SHIFT
 # The kit models only its RVT cells. The LVT and SLVT cells have the same functions, so each model file is
@@ -284,7 +285,8 @@ include flow/handoff.mk
 # writes the figures to runs/signoff.csv.
 SIGNOFF_RECORD ?=
 OWN_CHECKS := check-floorplan-all check-reset-x check-exchange-latency check-scan-shift-all check-routed-all \
-  check-shares-all check-flat-timing check-budgets check-clock-slew-all equiv-all check-top-drc-markers
+  check-shares-all check-flat-timing check-budgets check-clock-slew-all equiv-all check-top-drc-markers \
+  check-event-count check-event-count-fault
 
 define signoff_rules
 .PHONY: signoff-$(1)
