@@ -264,8 +264,8 @@ if {$level eq "supercluster_builder"} {
     [format "%d lane pins west to east from tower_data\[0\], clk at %.2f um of %.2f" [llength $lanes] $clock_x $middle]
 
   # Repair may have buffered a port, so the partition is looked for behind buffers too: from a
-  # scan_in port along the loads, from a scan_out port back along the drivers. A functional load
-  # beside a chain's end does not count.
+  # scan_in port along the loads, from a scan_out port back along the drivers. On a routed layout
+  # hold repair's delay cells stand there as well. A functional load beside a chain's end does not count.
   proc partition_behind {net direction} {
     set nets [list $net]
     set seen {}
@@ -284,7 +284,7 @@ if {$level eq "supercluster_builder"} {
         if {[[$inst getMaster] isBlock]} {
           return [$inst getName]
         }
-        if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
           set next [expr {$direction eq "loads" ? "Y" : "A"}]
           lappend nets [[$inst findITerm $next] getNet]
         }
