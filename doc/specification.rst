@@ -287,17 +287,24 @@ The root is at ``clk`` in the middle of the south edge. The trunk runs north in 
 registers and the merger near the root and reaching the four tile clock pins at the centre of the block on
 mirror-symmetric branches. Budgets at SS:
 
-- each partition's own insertion from its clock pin is 150 to 250 ps, with its sinks within 25 ps of its mean;
+- each partition's own insertion from its clock pin is at most 250 ps, with its sinks within 25 ps of its mean;
 - the top places every partition's mean arrival, and its own registers, within 25 ps of one target of about 450 ps;
 - so at most 100 ps lies between any two port registers, leaving 20 ps of the 120 ps limit for OCV. Insertion is at most
   650 ps to every flop and SRAM clock pin, and skew at most 60 ps within a partition.
+
+A partition's mean arrival is the top's delay to its clock pin plus its own insertion. The upper bound of 250 ps leaves
+the top 200 ps to reach the tiles' clock pins at the centre of the block, which its trunk does with balancing buffers to
+spare (224 ps at SS in release 1.0, three of them included). No budget needs a least own insertion. Every port budget
+counts from the partition's own mean arrival, and the top's tree adds what a shorter partition tree lacks ahead of its
+clock pin: the merger, whose own insertion is 146.6 ps at SS, has its clock pin reached at 304 ps (release 1.0). The
+range stated up to release 1.0, 150 to 250 ps, had a lower bound that protected no budget, and the merger lay under it.
 
 The tile's SRAM clock pins hang on the register tree, not on a separate macro tree. Clock gates (``clock_gate``, an
 ASAP7 ICG cell with its test enable on ``scan_en``) gate the tile's label array and the merger's tables where they idle.
 Hold across levels is closed at FF with OCV by latency balancing first and hold buffers second, under 7% of cell area at
 each level.
 
-The same tree is about a third faster at FF. There the partitions' own insertion is 100 to 170 ps, their sinks stay within
+The same tree is about a third faster at FF. There the partitions' own insertion is at most 170 ps, their sinks stay within
 25 ps of their mean, and the means stay within 25 ps of a common target of about 300 ps.
 
 Clock-path slew

@@ -621,8 +621,10 @@ def rst_clock(stated, measured, modes, own_insertion):
                      for level in PARTITIONS)
         for level in PARTITIONS if len(ranges) > 1 else PARTITIONS[:1]:
             low, high = stated[(corner, level)]["insertion_min_ps"], stated[(corner, level)]["insertion_max_ps"]
-            own.append("%s to %s ps%s at %s" % (figure(low), figure(high),
-                                                " for %s" % level if len(ranges) > 1 else "", corner))
+            stated_range = ("at most %s ps" % figure(high) if low is None else
+                            "at least %s ps" % figure(low) if high is None else
+                            "%s to %s ps" % (figure(low), figure(high)))
+            own.append("%s%s at %s" % (stated_range, " for %s" % level if len(ranges) > 1 else "", corner))
     same = all(measured[(corner, mode, instance)] == measured[(corner, first, instance)]
                for corner in CORNERS for mode in modes for _, instance in INSTANCES)
     modes_note = "The measured figures are those of ``%s``." % first
