@@ -115,3 +115,51 @@ runs of the top testbench (tb/README.rst). Severity is critical, major, minor, o
      - In ``shift`` the scan enable is left free and timed from its 3.0 ns input delay at 10 ns. The test controller
        leaves one 10 ns period between a scan enable change and a capture edge.
      - Shift-mode timing at every level (``signoff run --early`` in CI; the routed run is not done yet).
+
+Release 1.1 ECO
+---------------
+
+The masked-tower change of release 1.1 was reviewed in the same way before its ECO was built, with the requirements,
+the plan's ECO section and the released design's documents and RTL. These four findings were shown, and each has a
+test or run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 30 30 28
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - 17
+     - major
+     - A write of ``mask_enable`` whose last payload word is at the pins in the cycle before an sof reaches the register
+       three cycles after that word, while word 0 of the event is already in the reorder stage. A mask there misses
+       word 0: a seed with bit 15 at local row 0 survives while words 1 to 287 are masked.
+     - The gates sit between the tile registers and the tile pins, where the register is already written when word 0
+       passes (specification, Masked towers).
+     - Bench run ``mask`` of the ECO's copy: the bit set and cleared by a write directly before an sof, with bit-15
+       seeds in word 0 and word 287, checked against the model. The run fails on release 1.0's RTL and on a copy with
+       the gates in the reorder stage (runs/eco_tower_mask.rst).
+   * - 18
+     - major
+     - The ingest-to-feed path, from the south strip to the centre, was the top's tightest at the first route (+18 ps),
+       and two more gate levels on it would not fit, while no placed cell may move.
+     - The gates are on the tile registers' outputs, inside the top's share into the tiles.
+     - The ECO stage reads the slack of that path and of the tile registers to the tile pins on release 1.0's routed
+       database and again after the ECO, and ``make eco-check-budgets`` holds the top's share into the tiles to 400 ps
+       at SS and 30 ps at FF (runs/eco_tower_mask.rst).
+   * - 19
+     - minor
+     - The revision constant sits in the package that both partitions compile, so a change there changes their RTL and
+       the top's check that each block passed on this RTL fails.
+     - The revision of release 1.1 is set in the top's own ``top_control_registers``.
+     - The ECO's whole sign-off run, check levels.
+   * - 20
+     - minor
+     - The open DRC item is listed under the top's configuration name, so the ECO's configuration, under its own name,
+       would fail drc on the same rule instead of leaving it open.
+     - signoff/pending lists rule M4.W.3 for the ECO's configuration with the same tool reason, and
+       ``make eco-check-top-drc-markers`` reads the ECO's markers over the SRAM stand-ins.
+     - The ECO's whole sign-off run and ``make eco-check-top-drc-markers``.

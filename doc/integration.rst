@@ -201,6 +201,23 @@ Power is that of the workload case at TT. The tile's 85.6 mW leaves 1.0 mW of it
 Sign-off draws a partition's current at the middle of each of its pin shapes, not where its own straps meet them, so
 the top's figure is pessimistic near the partitions' centre lines.
 
+Release 1.1
+-----------
+
+Release 1.1 hands off the top of the masked-tower ECO (doc/release_1.1.rst) with the partitions of release 1.0, which
+are unchanged. The top keeps release 1.0's outline, pins, pin order and the place of every cell. Its netlist, GDS and
+SPEF are those of the ECO, and its timing differs only on the paths that the ECO touched. Two registers change:
+
+=========================== ================================================================================
+Register                    Change in release 1.1
+=========================== ================================================================================
+thresholds (address 0)      bit 31 is ``mask_enable``, read and write, reset 0: with it set, every tower whose
+                            flag bit 15 is set reaches its tile with ET zero
+identity (address 2)        revision 2 in bits 15:8, so the register reads 0x5CB0_0202 at R = 2
+=========================== ================================================================================
+
+Software tells the releases apart by the revision. Release 1.0 ignores a write of bit 31 and reads it back as 0.
+
 Reset and start-up
 ------------------
 

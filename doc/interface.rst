@@ -103,15 +103,19 @@ Control registers (target 0)
 ======== ============ ======== ============ ========================================================
 Address  Name         Access   Reset        Bits
 ======== ============ ======== ============ ========================================================
-0        thresholds   rw       0x0001_0004  9:0 seed threshold, 25:16 neighbour threshold, others 0
+0        thresholds   rw       0x0001_0004  9:0 seed threshold, 25:16 neighbour threshold, 31 ``mask_enable``
+                                            (release 1.1), others 0
 1        status       r, w1c   0            0 framing, 1 packet, 2 seed overflow,
                                             4 supercluster overflow, 5 sweep limit
-2        identity     r        0x5CB0_01RR  31:16 ``5CB0``, 15:8 revision 1, 7:0 R
+2        identity     r        0x5CB0_02RR  31:16 ``5CB0``, 15:8 revision (1 in release 1.0, 2 in release 1.1), 7:0 R
 3        events       r        0            complete events accepted since reset, modulo 2^32
 ======== ============ ======== ============ ========================================================
 
 A write to a read-only register is ignored without a flag. A threshold write is seen from the next event whose sof follows
-it. A status write clears the bits written as one three cycles after its payload word at the pins, and a flag set in that
+it. So is a write of ``mask_enable``, from word 0 on, also when the write's last payload word is at the pins in the cycle
+just before the sof. With ``mask_enable`` set, a tower whose flag bit 15 is set reaches its tile with ET[9:0] zero and its
+flags unchanged. A write of register 0 writes all its fields, so a change of ``mask_enable`` alone repeats the
+thresholds. A status write clears the bits written as one three cycles after its payload word at the pins, and a flag set in that
 same cycle stays set.
 
 Window table (target 1)
@@ -136,8 +140,8 @@ Where requests meet
   packet is still being served may be seen by that read's later items or not: that order is free.
 - Output slots. Supercluster and trailer words win every cycle. A readback word waits for a cycle with neither, and never
   splits an event's words.
-- Configuration while events are in flight. Thresholds and the window table follow the rule of the specification (seen
-  from the next sof). A calibration write can reach an event in flight for some superclusters and not others.
+- Configuration while events are in flight. Thresholds, ``mask_enable`` and the window table follow the rule of the
+  specification (seen from the next sof). A calibration write can reach an event in flight for some superclusters and not others.
 - A status write and a new flag in one cycle: the flag stays set.
 
 Tile: cluster_tile

@@ -190,6 +190,27 @@ Control registers
 The top holds four control registers (target 0). Their bits are listed in the interface specification. The status
 register holds the sticky flags, which also drive the ``sb_`` outputs, and a write of one to a bit clears it at once.
 
+Masked towers
+~~~~~~~~~~~~~
+
+Release 1.1 (revision 2 in the identity register) lets the block leave out towers that the link layer knows to be bad,
+such as a dead or noisy channel. The link layer marks such a tower with flag bit 15, the highest of the six flags. Bit
+31 of the thresholds register is ``mask_enable``. With it set, every tower whose bit 15 is set reaches its tile with
+ET[9:0] zero and its flags as received, so seeding, growth, the halo ET rounds and accumulation all take it as a tower
+of zero ET. With it clear, the block behaves exactly as release 1.0. The tiles and the merger are those of release 1.0.
+
+A write of ``mask_enable`` follows the rule of a threshold write: it is seen by every event whose sof follows the
+packet, from word 0 on, and by no event before it. This holds also when the write's last payload word is at the pins in
+the cycle just before the sof. The register takes a write three cycles after its payload word is at the pins, which is
+when word 0 of such an event leaves the top's tile registers (the pin register, then the reorder stage and the tile
+registers). The mask gates therefore sit between the tile registers and the tile pins, where the register is already
+written when word 0 passes, and not in the reorder stage, which word 0 has already left. A reset clears
+``mask_enable`` with the thresholds.
+
+The change is made as an ECO on release 1.0's routed top (doc/release_1.1.rst): 32 towers a cycle, eight for each tile,
+each with a NAND of ``mask_enable`` and bit 15 and ten AND gates on its ET bits, in the top's share of the path into the
+tiles.
+
 Framing and errors
 ------------------
 
