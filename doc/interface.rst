@@ -195,7 +195,9 @@ the tiles can take it (at least 324 cycles after the last start).
 On the exchange links an ET round carries ET[9:0] in each 16-bit word (upper bits zero), a label round carries labels,
 and a partial record carries {index[3:0], sum[21:0]} in bits 25:0. A tile sends one ET round, one seed-label round and one
 label round after each sweep, then its partial records, at most 16 on each link, one a cycle. All tiles send in the
-same cycles. Labels reach the neighbour's input registers at most 4 cycles after the sweep that made them ends.
+same cycles. Labels reach the neighbour's input registers at most 4 cycles after the sweep that made them ends. A link
+never carries kind 3. Between rounds it holds the kind, change flag and data of its last round, because the receiving
+tile keeps that round as its halo.
 
 Records leave with ``cluster_valid`` in index order, for present clusters only (non-zero sum), and ``cluster_done``
 follows the last one.

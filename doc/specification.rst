@@ -269,7 +269,7 @@ merger rounds, at most 12                   12 x 10                 214 to 334  
 calibration, sort, output                   40                      334 to 374   430 to 470
 =========================================== ======================= ============ ============
 
-The tile is busy for at most 306 cycles at R = 2 (4 + 46 + 4 + 176 + 42 + 20 + 18, counted from its start at cycle 4), and
+The tile is busy for at most 306 cycles at R = 2 (4 + 42 + 4 + 176 + 42 + 20 + 18, counted from its start at cycle 4), and
 the merger for at most 176 (collection overlaps the tiles' send). Both fit the 324-cycle period. The last supercluster of an
 event leaves at most 470 cycles after its last tower word at R = 2, and 374 at R = 6, against the limit of 648. These are
 upper bounds: each row gives the longest the stage may take, and the RTL is held to them by the bench, which measures the

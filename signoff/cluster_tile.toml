@@ -18,6 +18,14 @@ sdc = ["constraints/cluster_tile_shift.sdc"]
 name = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.sv"]
 
+# TILE BENCH
+# The tile alone, with its links answered by the bench, holds each exchange output to the interface's rules in every
+# cycle, which the top's bench, at the top's ports alone, cannot see.
+[[extra_bench]]
+top = "cluster_tile_tb"
+files = ["tb/cluster_tile_tb.sv"]
+plusargs = ["+seed=1 +tile=0", "+seed=2 +tile=3 +loopback", "+seed=3 +tile=1"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
