@@ -78,7 +78,7 @@ SIGNOFF ?= signoff
 TEST_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: test model-test cases-check
-test: model-test cases-check $(addprefix bench-,$(LEVELS))
+test: model-test cases-check $(addprefix bench-,$(LEVELS)) eco-test
 
 model-test:
 	python3 model/test_model.py
@@ -130,6 +130,7 @@ include flow/pictures.mk
 CHECK_DIR := $(BUILD)/checks
 CHECK_SEED ?= 1
 CHECK_RTL_FILES = $(abspath $(RTL_SOURCES) $(MACRO_MODELS) $(CELL_MODELS))
+RESET_X_BENCH ?= tests/reset_x/reset_x_tb.sv
 
 # $(call run_check,DIR,TOP,TAG,PLUSARGS): simulate DIR/files.f into DIR/sim.log
 define run_check
@@ -143,7 +144,7 @@ endef
 .PHONY: check-reset-x check-scan-shift-all
 check-reset-x:
 	@rm -rf $(CHECK_DIR)/reset_x && mkdir -p $(CHECK_DIR)/reset_x
-	@printf '%s\n' $(CHECK_RTL_FILES) $(abspath tests/reset_x/reset_x_tb.sv) > $(CHECK_DIR)/reset_x/files.f
+	@printf '%s\n' $(CHECK_RTL_FILES) $(abspath $(RESET_X_BENCH)) > $(CHECK_DIR)/reset_x/files.f
 	$(call run_check,$(CHECK_DIR)/reset_x,reset_x_tb,RESET-X)
 
 include tests/exchange_latency/exchange_latency.mk
@@ -275,14 +276,19 @@ include flow/budgets.mk
 include flow/clock_slew.mk
 
 # HANDOFF, BUDGET TABLES AND PIN ORDER
+# Release 1.1 hands off the ECO's top with release 1.0's partitions.
+HANDOFF_TARGETS := handoff-cluster_tile handoff-cluster_merger handoff-eco
 include flow/budget_tables.mk
 include flow/handoff.mk
 
+# ECOS
+include eco/tower_mask/eco.mk
+
 # SIGN-OFF
 # Every level rebuilt to its GDS from the committed files, the sign-off command's whole run at each level (the
-# partitions first, since the top's run reads their verdicts), then the project's own checks, every one of them run
-# even after one fails, so that each result is on record. SIGNOFF_RECORD=--record
-# writes the figures to runs/signoff.csv.
+# partitions first, since the top's run reads their verdicts), then the ECO and its own run, then the project's own
+# checks on release 1.0's levels and on the ECO, every one of them run even after one fails, so that each result is
+# on record. SIGNOFF_RECORD=--record writes the figures to runs/signoff.csv.
 SIGNOFF_RECORD ?=
 OWN_CHECKS := check-floorplan-all check-reset-x check-exchange-latency check-scan-shift-all check-routed-all \
   check-shares-all check-flat-timing check-budgets check-clock-slew-all equiv-all check-top-drc-markers \
@@ -304,7 +310,7 @@ top-pin-order: final-supercluster_builder
 
 .PHONY: signoff
 signoff: signoff-supercluster_builder
-	$(MAKE) -k $(OWN_CHECKS)
+	@status=0; $(MAKE) signoff-eco || status=1; $(MAKE) -k $(OWN_CHECKS) eco-checks || status=1; exit $$status
 
 # At the top the deck reads inside the tiles' SRAM stand-ins, which have no layout (signoff/pending). For that one
 # rule, every marker of the top's whole run must lie over an SRAM.

@@ -75,7 +75,8 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
 
 .PHONY: handoff
-handoff: $(addprefix handoff-,$(LEVELS))
+HANDOFF_TARGETS ?= $(addprefix handoff-,$(LEVELS))
+handoff: $(HANDOFF_TARGETS)
 
 # PIN ORDER
 # The top's table from its final DEF as it stands. pin-order writes the copy that sign-off compares with the

@@ -48,9 +48,17 @@ Run   Level                Netlist      Change                           Stage  
 34    all three            8aa71a400cf9 hold mend stage, merger 0.440    final        \-                \-                 \-         none          0     as runs 29, 26, 31
 35    all three            8aa71a400cf9 top repair aimed at the shares   final        \- / +15.2        \- / 0             +10.3      none          0     as runs 29, 26, 31
 36    all three            8aa71a400cf9 tree aimed at 37.5 ps leaves     final        \- / +18.6        \- / 0             +10.0      none          0     as runs 29, 26, 31
+37    supercluster_builder \-           flop at the tile registers       eco          \- / -715.0       \- / -223,759      +14.1      none          0     327.78 x 396.90 um
+38    supercluster_builder \-           chain link near, repair          eco          \- / +26.1        \- / 0             +14.1      none          0     327.78 x 396.90 um
+39    supercluster_builder \-           stronger mask drivers            eco          \- / -16.0        \-                 \-         none          0     327.78 x 396.90 um
+40    supercluster_builder \-           flop by the decoder              eco          \- / +29.9        \- / 0             +14.1      none          0     327.78 x 396.90 um
+41    supercluster_builder \-           no setup repair                  eco          \- / -196.1       \-                 +14.1      none          0     327.78 x 396.90 um
+42    supercluster_builder \-           setup margin 50 ps               eco          \- / +41.8        \- / 0             +14.1      none          0     327.78 x 396.90 um
+43    supercluster_builder \-           no down-sizing, no cell moves    eco          \- / +45.1        \- / 0             +14.1      none          0     327.78 x 396.90 um
 ===== ==================== ============ ================================ ============ ================= ================== ========== ============= ===== ==========================
 
-Runs 29, 26 and 31 are the layouts of commit ``1f62c3f``. Run 36 is the trial of the clock trees' leaf aim of 37.5 ps
+Runs 37 to 43 are the trials of the masked-tower ECO on release 1.0's routed top (runs/eco_tower_mask.rst); their
+slack is on the ECO's extracted layout and their hold at FF. Runs 29, 26 and 31 are the layouts of commit ``1f62c3f``. Run 36 is the trial of the clock trees' leaf aim of 37.5 ps
 with the merger's 25 ps hold assumption on ``cfg_`` and ``rst_n`` (commit ``b0bbab7``); its final DEFs are byte for byte
 those of make signoff run 3 (runs/signoff_release.rst). Runs 32 to 35 are trials of the budget and slew changes in a build
 folder of their own (runs/budgets_and_clock_slew.rst); for them Netlist is the tile's, slack and hold are the worst level's, from the
