@@ -41,3 +41,17 @@ supercluster_builder,setup_slack_ns,0.048753
 supercluster_builder,synth_cells,3548
 supercluster_builder,timed_endpoints,18555
 supercluster_builder,wire_length_um,317962
+supercluster_builder_tower_mask,bench_event_interval_cycles,324
+supercluster_builder_tower_mask,bench_latency_cycles,407
+supercluster_builder_tower_mask,cell_area_um2,1129.94
+supercluster_builder_tower_mask,core_area_um2,126984
+supercluster_builder_tower_mask,die_area_um2,130096
+supercluster_builder_tower_mask,excepted_endpoints,268
+supercluster_builder_tower_mask,exceptions,2
+supercluster_builder_tower_mask,hold_slack_ns,0.010956
+supercluster_builder_tower_mask,period_ns,0.693
+supercluster_builder_tower_mask,power_mw,241.822
+supercluster_builder_tower_mask,setup_slack_ns,0.048673
+supercluster_builder_tower_mask,synth_cells,3585
+supercluster_builder_tower_mask,timed_endpoints,18560
+supercluster_builder_tower_mask,wire_length_um,320839
