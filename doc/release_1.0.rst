@@ -84,8 +84,8 @@ Open items
 Not run
 -------
 
-- No DRC over every window of each die: the sign-off command's deck reads a drawn sample of the windows, 36 of 162
-  at the tile, 52 of 256 at the merger and 264 of 1320 at the top (``--seed`` draws others).
+- No DRC over every window of each die: the sign-off command's deck reads a drawn sample of the windows, 52 of 256
+  at the tile, 36 of 162 at the merger and 264 of 1320 at the top (``--seed`` draws others).
 - No ATPG or stuck-at fault grading of the scan chains; ``make check-scan-shift-all`` shifts every chain of each
   placed netlist, and that is all that tests the chains.
 - No gate-level simulation with timing: the sign-off command simulates the synthesized and final netlists with no

@@ -114,7 +114,7 @@ make handoff 5 seconds later with exit code 0::
 Every level's record check passed against runs/signoff.csv of run 3. The final DEFs of all three levels are byte for
 byte those of run 3, and the own checks printed the same lines. The top's manifest names commit ``669e348`` with a
 clean working tree, and its pin order equals the committed table. The sign-off command's drc ran its deck on a sample
-of each die's windows, as it does by default: 36 of 162 at the tile, 52 of 256 at the merger and 264 of 1320 at the
+of each die's windows, as it does by default: 52 of 256 at the tile, 36 of 162 at the merger and 264 of 1320 at the
 top.
 
 ============================== =====================================================================================
