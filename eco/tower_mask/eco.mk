@@ -118,6 +118,10 @@ signoff-eco: eco eco-pin-order
 
 # HAND-OFF OF RELEASE 1.1
 # The ECO's top with release 1.0's partitions, all in one folder
+ECO_HANDOFF_NOTE := The top is that of release 1.1: release 1.0's routed top with the masked-tower ECO \
+  (eco/tower_mask). The partitions are those of release 1.0.
+
 .PHONY: handoff-eco
 handoff-eco: eco
-	@$(eco_make) handoff-supercluster_builder HANDOFF_DIR=$(abspath $(BUILD))/handoff
+	@$(eco_make) handoff-supercluster_builder HANDOFF_DIR=$(abspath $(BUILD))/handoff \
+	  "HANDOFF_NOTE_TOP=$(HANDOFF_NOTE_TOP) $(ECO_HANDOFF_NOTE)"
