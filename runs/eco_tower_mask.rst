@@ -81,7 +81,7 @@ The stage's summary::
    eco changes: 383 cells added, 0 removed, 0 resized, 0 moved; 375 start nets rerouted, 383 nets added
 
 Repair added six buffers on long wires and changed the threshold voltage of 83 new cells. The sign-off command's
-frozen check counts 383 cells added, none moved, removed or resized, and 820 nets rerouted: the router also rewired
+frozen check counts 383 cells added, none moved, removed or resized, and 819 nets rerouted: the router also rewired
 neighbours of the changed nets while it cleared its spacing violations.
 
 Checks of the ECO

@@ -152,3 +152,60 @@ On this run's build the partitions' ``--release`` runs gave::
 
    SIGNOFF PASS cluster_merger: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS cluster_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Run 5 (commit ``bde1174``, release 1.1)
+---------------------------------------
+
+``make -j 2 signoff THREADS=6``, then ``make handoff THREADS=6``, in a fresh clone of release 1.1 with an empty build
+folder. make signoff ended after 132 minutes with exit code 2, on the one own check that signoff/pending lists, and make
+handoff with exit code 0::
+
+   SIGNOFF PASS cluster_merger: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cluster_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF OPEN supercluster_builder (not signed off): 30 passed; open: drc; not applicable: frozen, antenna, faults
+   SIGNOFF OPEN supercluster_builder_tower_mask (not signed off): 31 passed; open: drc; not applicable: antenna, faults
+   check scan_chain_ends: FAIL (first and last flops within 20.0 um of their scan_in and scan_out pins; far: 1 {scan_out[2] 21.5 um})
+   make[2]: *** [eco/tower_mask/eco.mk:103: eco-check-floorplan-supercluster_builder] Error 2
+   handoff: supercluster_builder: 10 files in build/handoff/supercluster_builder
+
+Release 1.0's three final DEFs are byte for byte those of run 4, and every record check passed, the ECO's against the
+figures that its trial run recorded. The ECO's final DEF differs from that trial's in the place of a few new cells and
+fill cells: the trial ran the stage with five threads and this run with six. Its figures moved by less than the record's
+margin (setup +48.7 against +48.3 ps; both counted 819 nets rerouted). The ECO's frozen check counted 383 cells added,
+none removed, resized or moved, and 819 nets rerouted, within the goals of 410, 0, 0, 0 and 830. The top's manifest
+names commit ``bde1174`` with a clean working tree, and its pin order equals the committed table.
+
+================================================ =====================================================================
+Own check                                        Result
+================================================ =====================================================================
+check-floorplan-all                              every level passes on its placed DEF
+check-reset-x                                    pass; on the ECO's copy pass, with bit 31 and revision 2 read back
+check-exchange-latency                           pass: label latency 2, interval 324, latency 417; on the ECO's copy
+                                                 2, 324 and 407 (its workload masks 3% of the towers)
+check-scan-shift-all                             pass: 56 chains of 395 to 396 (tile), 36 of 330 to 331 (merger), 8 of
+                                                 169 to 170 (top); the ECO's top 8 of 169 to 171
+check-routed-all                                 pass at every level; the ECO's top +45.2 / +33.8 ps at SS, hold +14.1
+                                                 ps at FF
+check-shares-all                                 hold buffers 2.79%, 1.80%, 2.12%, the ECO's top 2.05%; SLVT 6.3%,
+                                                 8.7%, 30.6%, the ECO's top 29.1%
+check-flat-timing                                no misses at SS or FF in either mode, release 1.0's top and the
+                                                 ECO's; insertion at most 465.5 ps, skew 28.4 ps at the port registers
+check-budgets                                    every class within its share, both tops; into the tiles at most
+                                                 366.5 of 400 ps at SS with the ECO
+check-clock-slew-all                             worst 56.4 (tile), 42.6 (merger), 67.5 ps (both tops) at SS
+equiv-all                                        every level's final netlist and the ECO's equivalent to their RTL
+check-top-drc-markers                            pass: all 914 M4.W.3 markers over the 17 SRAM stand-ins, at both tops
+check-event-count                                pass on release 1.0's RTL and on the ECO's copy; its trial with bit 14
+                                                 stuck fails on that bit alone
+eco-check-floorplan-supercluster_builder         fail on scan_chain_ends alone, as release 1.0's final DEF does
+                                                 (signoff/pending)
+================================================ =====================================================================
+
+``signoff run --release`` on this run's build gave::
+
+   SIGNOFF PASS cluster_merger: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cluster_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL supercluster_builder (not signed off): 30 passed; failed: drc; not applicable: frozen, antenna, faults
+   SIGNOFF FAIL supercluster_builder_tower_mask (not signed off): 31 passed; failed: drc; not applicable: antenna, faults
+
+A release admits no pending row, so neither top can pass it while the M4.W.3 row is open.
