@@ -13,7 +13,8 @@ SHELL := /bin/bash
 
 RTL_SOURCES = $(RTL_DIR)/supercluster_pkg.sv $(filter-out %/supercluster_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
 MACRO_MODELS := $(sort $(wildcard tb/macros/*.sv))
-CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+CELL_MODELS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v \
+  asap7sc7p5t_SIMPLE_RVT_TT_201020.v)
 
 .PHONY: all synth synth-all rtl-lint FORCE
 all: synth-all
@@ -78,10 +79,14 @@ SIGNOFF ?= signoff
 TEST_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: test model-test cases-check
-test: model-test cases-check $(addprefix bench-,$(LEVELS)) eco-test
+test: model-test cases-check $(addprefix bench-,$(LEVELS))
 
+# Release 1.0's model and cases, unpatched at the commit of release 1.1, for the model's comparison with them
+RELEASE_1_0_COMMIT := bde1174
 model-test:
-	python3 model/test_model.py
+	@rm -rf $(BUILD)/release_1.0 && mkdir -p $(BUILD)/release_1.0
+	git archive $(RELEASE_1_0_COMMIT) model tests/cases | tar -x -C $(BUILD)/release_1.0
+	python3 model/test_model.py --release $(BUILD)/release_1.0
 
 cases-check:
 	@rm -rf $(BUILD)/cases && mkdir -p $(BUILD)/cases
@@ -276,19 +281,13 @@ include flow/budgets.mk
 include flow/clock_slew.mk
 
 # HANDOFF, BUDGET TABLES AND PIN ORDER
-# Release 1.1 hands off the ECO's top with release 1.0's partitions.
-HANDOFF_TARGETS := handoff-cluster_tile handoff-cluster_merger handoff-eco
 include flow/budget_tables.mk
 include flow/handoff.mk
 
-# ECOS
-include eco/tower_mask/eco.mk
-
 # SIGN-OFF
 # Every level rebuilt to its GDS from the committed files, the sign-off command's whole run at each level (the
-# partitions first, since the top's run reads their verdicts), then the ECO and its own run, then the project's own
-# checks on release 1.0's levels and on the ECO, every one of them run even after one fails, so that each result is
-# on record. SIGNOFF_RECORD=--record writes the figures to runs/signoff.csv.
+# partitions first, since the top's run reads their verdicts), then the project's own checks, every one of them run
+# even after one fails, so that each result is on record. SIGNOFF_RECORD=--record writes the figures to runs/signoff.csv.
 SIGNOFF_RECORD ?=
 OWN_CHECKS := check-floorplan-all check-reset-x check-exchange-latency check-scan-shift-all check-routed-all \
   check-shares-all check-flat-timing check-budgets check-clock-slew-all equiv-all check-top-drc-markers \
@@ -310,7 +309,7 @@ top-pin-order: final-supercluster_builder
 
 .PHONY: signoff
 signoff: signoff-supercluster_builder
-	@status=0; $(MAKE) signoff-eco || status=1; $(MAKE) -k $(OWN_CHECKS) eco-checks || status=1; exit $$status
+	$(MAKE) -k $(OWN_CHECKS)
 
 # At the top the deck reads inside the tiles' SRAM stand-ins, which have no layout (signoff/pending). For that one
 # rule, every marker of the top's whole run must lie over an SRAM.

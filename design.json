@@ -18,6 +18,7 @@
     "rtl/merger_sum.sv",
     "rtl/merger_table_fifo.sv",
     "rtl/merger_window_table.sv",
+    "rtl/revision_ties.sv",
     "rtl/supercluster_builder.sv",
     "rtl/tile_accumulator.sv",
     "rtl/tile_accumulator_slot.sv",
@@ -64,6 +65,7 @@
     "seconds": 10,
     "plusargs": [
       "+case=workload",
+      "+case=mask",
       "+case=config",
       "+case=reset",
       "+case=reset_random +verilator+rand+reset+2 +verilator+seed+7",

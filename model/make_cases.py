@@ -84,8 +84,8 @@ class Stimulus:
         return end
 
 
-def thresholds(seed, neighbour):
-    return (neighbour & 0x3FF) << 16 | (seed & 0x3FF)
+def thresholds(seed, neighbour, mask=False):
+    return (model.MASK_ENABLE if mask else 0) | (neighbour & 0x3FF) << 16 | (seed & 0x3FF)
 
 
 # TOWER PATTERNS
@@ -143,6 +143,22 @@ def realistic(rng, clusters=6, peak=(20, 900), level=2):
     noise(towers, rng, level)
     flag_bits(towers, rng)
     return towers
+
+
+# Dead and noisy channels keep their place from event to event, so one map of bad towers serves every event of a
+# run. Bit 15 is cleared on all other towers, so the map alone decides which towers are masked.
+def mark_bad(towers, bad):
+    for phi in range(72):
+        for eta in range(32):
+            towers[phi][eta] &= ~model.MASK_FLAG & 0xFFFF
+    for phi, eta in bad:
+        towers[phi][eta] |= model.MASK_FLAG
+    return towers
+
+
+def bad_channels(rng, share):
+    count = round(share * 72 * 32)
+    return [divmod(place, 32) for place in sorted(rng.sample(range(72 * 32), count))]
 
 
 def varied_calibration(rng):
@@ -211,10 +227,11 @@ def emit(stimulus, directory, sweep_rows):
 # CASES
 def case_workload():
     rng = random.Random(1001)
-    stim = Stimulus("workload", "12 events 324 cycles apart with configuration packets in the gaps")
+    stim = Stimulus("workload", "12 events 324 cycles apart with configuration packets in the gaps, 3% of towers "
+                                "masked")
     calibration = varied_calibration(rng)
     window = varied_window(rng, 1, 5)
-    first_thresholds = thresholds(14, 3)
+    first_thresholds = thresholds(14, 3, True)
     stim.write(TARGET_CONTROL, 0, [first_thresholds])
     stim.load_calibration(calibration)
     stim.load_window(window)
@@ -222,28 +239,31 @@ def case_workload():
 
     events = [realistic(rng, rng.randint(5, 9)) for _ in range(11)]
     events.append(events[0])
+    bad = bad_channels(random.Random(1002), 0.03)
+    for towers in events:
+        mark_bad(towers, bad)
     start = stim.cycle + 10
     changed = sorted(rng.sample(range(64), 6))
     for k, towers in enumerate(events):
         stim.event(towers, sof=start + k * model.EVENT_PERIOD)
         stim.idle(4)
         if k == 0:
-            stim.write(TARGET_CONTROL, 0, [thresholds(18, 4)])
+            stim.write(TARGET_CONTROL, 0, [thresholds(18, 4, True)])
         elif k == 1:
             stim.write(TARGET_WINDOW, changed[0], [0x43, 0x34, 0x55])
             stim.read(TARGET_CONTROL, 2, 2)
         elif k == 2:
             stim.read(TARGET_WINDOW, changed[0], 3)
-            stim.write(TARGET_CONTROL, 0, [thresholds(10, 2)])
+            stim.write(TARGET_CONTROL, 0, [thresholds(10, 2, True)])
         elif k == 3:
             stim.write(TARGET_WINDOW, 0, [0x12] * 8)
         elif k == 4:
             stim.read(TARGET_WINDOW, 0, 8)
-            stim.write(TARGET_CONTROL, 0, [thresholds(25, 5)])
+            stim.write(TARGET_CONTROL, 0, [thresholds(25, 5, True)])
         elif k == 5:
             stim.write(TARGET_WINDOW, 8, [0x66] * 8 + [0x11] * 8)
         elif k == 6:
-            stim.write(TARGET_CONTROL, 0, [thresholds(14, 3)])
+            stim.write(TARGET_CONTROL, 0, [thresholds(14, 3, True)])
             stim.idle(8)
             stim.read(TARGET_CONTROL, 3, 1)
         elif k == 7:
@@ -259,6 +279,16 @@ def case_workload():
         elif k == 10:
             stim.read(TARGET_CONTROL, 0, 1)
     stim.finish()
+
+    _, stream = model.run_stream(stim.items, SWEEP_ROWS)
+    affected = 0
+    for record, towers in zip(stream.events, events):
+        config = record.config
+        plain = model.process_event(towers, config.seed_threshold, config.neighbour_threshold, config.window)
+        affected += outcome(record.result.clusters, config.window) != outcome(plain.clusters, config.window)
+    check(len(stream.events) == 12 and all(record.config.mask_enable for record in stream.events)
+          and affected >= 10, "%d of 2304 towers masked in all 12 events, %d events changed by the mask"
+          % (len(bad), affected))
     return stim
 
 
@@ -1072,6 +1102,166 @@ def case_random():
     return stim
 
 
+# TOWER MASK
+# Each pair puts a masked tower of 400 next to a plain tower of 150 across a tile edge. With the mask the plain
+# tower is a seed, which needs both its own tile and the halo of the masked tower's tile to see zero there. The
+# plain towers carry flag bits 10 to 14, which must not mask.
+MASKED_FLAGS = 0x20
+PLAIN_FLAGS = 0x1F
+EDGE_PAIRS = [((15, 10), (16, 10)), ((16, 25), (15, 25)), ((15, 50), (16, 50)), ((16, 60), (15, 60)),
+              ((5, 35), (5, 36)), ((10, 36), (10, 35)), ((22, 35), (22, 36)), ((27, 36), (27, 35))]
+WRAP_PAIRS = [((4, 0), (4, 71)), ((11, 71), (11, 0)), ((20, 0), (20, 71)), ((29, 71), (29, 0))]
+
+# One diagonal pair at the centre corner and one at the phi-wrap corner in each event, so that over the four
+# events every tile has a masked tower at both corners.
+CORNER_PAIRS = [[((15, 36), (16, 35)), ((16, 71), (15, 0))],
+                [((15, 35), (16, 36)), ((16, 0), (15, 71))],
+                [((16, 35), (15, 36)), ((15, 71), (16, 0))],
+                [((16, 36), (15, 35)), ((15, 0), (16, 71))]]
+
+
+def put_pairs(towers, pairs):
+    for masked, plain in pairs:
+        put(towers, *masked, 400, MASKED_FLAGS)
+        put(towers, *plain, 150, PLAIN_FLAGS)
+
+
+def plateau(towers, places, et, masked):
+    for place in places:
+        put(towers, *place, et, MASKED_FLAGS if place == masked else PLAIN_FLAGS)
+
+
+def mask_geometry_event(k):
+    towers = blank()
+    put_pairs(towers, CORNER_PAIRS[k])
+    if k == 0:
+        put_pairs(towers, EDGE_PAIRS)
+        plateau(towers, [(20, 18), (21, 18), (20, 19), (21, 19)], 250, (21, 19))
+    elif k == 1:
+        put_pairs(towers, WRAP_PAIRS)
+        plateau(towers, [(15, 20), (16, 20)], 230, (16, 20))
+    elif k == 2:
+        put(towers, 8, 18, 500, MASKED_FLAGS)
+        for eta, phi, et in ((9, 18, 200), (7, 18, 90), (8, 17, 80), (8, 19, 70)):
+            put(towers, eta, phi, et, PLAIN_FLAGS)
+    else:
+        plateau(towers, [(3, 35), (3, 36)], 210, (3, 36))
+        plateau(towers, [(25, 71), (25, 0)], 190, (25, 71))
+    return towers
+
+
+# A masked seed in word 0 (tile 0, local row 0) and one in word 287 (tile 3, local row 0), each with a plain
+# neighbour that becomes the seed when it is masked.
+def mask_word_event():
+    towers = blank()
+    put(towers, 3, 0, 500, MASKED_FLAGS)
+    put(towers, 4, 1, 100, PLAIN_FLAGS)
+    put(towers, 28, 71, 450, MASKED_FLAGS)
+    put(towers, 27, 70, 90, PLAIN_FLAGS)
+    put(towers, 20, 40, 300, MASKED_FLAGS)
+    put(towers, 21, 41, 120, PLAIN_FLAGS)
+    return towers
+
+
+def masked_by(towers, bit, words=range(model.EVENT_WORDS)):
+    """Towers with the ET cleared where flag bit 'bit' is set, in the given words only."""
+    result = [row[:] for row in towers]
+    for w in words:
+        for i in range(8):
+            phi, eta = w // 4, 8 * (w % 4) + i
+            if result[phi][eta] >> bit & 1:
+                result[phi][eta] &= ~0x3FF
+    return result
+
+
+def outcome_of(towers, register, window):
+    result = model.process_event(towers, register & 0x3FF, (register >> 16) & 0x3FF, window)
+    return outcome(result.clusters, window)
+
+
+def case_mask():
+    rng = random.Random(12012)
+    stim = Stimulus("mask", "masked towers at seeds, tile edges, corners, the phi wrap and plateaus, every tower "
+                            "masked, the mask set and cleared next to an sof and an event's last word, reset")
+    register = thresholds(10, 3)
+    masked = register | model.MASK_ENABLE
+    window = [0x21] * 64
+    preamble(stim, rng, masked, window)
+    stim.read(TARGET_CONTROL, 0, 4)
+    stim.idle(150)
+
+    geometry = [mask_geometry_event(k) for k in range(4)]
+    everything = [[model.MASK_FLAG | rng.randrange(32) << 10 | rng.randint(1, 1023) for _ in range(32)]
+                  for _ in range(72)]
+    word = mask_word_event()
+
+    # geometry events and the fully masked event
+    for k, towers in enumerate(geometry):
+        reference = outcome_of(masked_by(towers, 15), register, window)
+        hidden = []
+        for phi in range(72):
+            for eta in range(32):
+                if towers[phi][eta] & model.MASK_FLAG:
+                    single = [row[:] for row in towers]
+                    single[phi][eta] &= ~model.MASK_FLAG
+                    if outcome_of(masked_by(single, 15), register, window) == reference:
+                        hidden.append((eta, phi))
+        check(not hidden, "every masked tower of geometry event %d shows in its output %s" % (k, hidden))
+        wrong = [bit for bit in range(10, 15) if outcome_of(masked_by(towers, bit), register, window) == reference]
+        check(not wrong, "a mask on flag bits 10 to 14 instead of 15 changes geometry event %d %s" % (k, wrong))
+    result = model.process_event(everything, 10, 3, window, True)
+    check(not result.clusters and result.sweeps == 1 and not result.flags
+          and model.process_event(everything, 10, 3, window).clusters, "every tower masked gives no cluster")
+    start = stim.cycle
+    for k, towers in enumerate(geometry + [everything]):
+        stim.event(towers, sof=start + k * model.EVENT_PERIOD)
+
+    # The first two writes end in the cycle before an sof. The next two come right after the last word of an
+    # event, which must still see the mask that was in force at its sof.
+    reference = outcome_of(masked_by(word, 15), register, window)
+    plain = outcome_of(word, register, window)
+    check(plain != reference, "the mask changes the word event")
+    check(outcome_of(masked_by(word, 15, range(1, 288)), register, window) != reference
+          and outcome_of(masked_by(word, 15, [0]), register, window) != plain,
+          "the mask of word 0 alone changes the word event")
+    check(outcome_of(masked_by(word, 15, range(287)), register, window) != reference
+          and outcome_of(masked_by(word, 15, [287]), register, window) != plain,
+          "the mask of word 287 alone changes the word event")
+    sof = start + 5 * model.EVENT_PERIOD
+    stim.at(sof - 2)
+    stim.write(TARGET_CONTROL, 0, [register])
+    stim.event(word, sof=sof)
+    sof += model.EVENT_PERIOD
+    stim.at(sof - 2)
+    stim.write(TARGET_CONTROL, 0, [masked])
+    stim.event(word, sof=sof)
+    stim.write(TARGET_CONTROL, 0, [register])
+    stim.read(TARGET_CONTROL, 0, 1)
+    sof += model.EVENT_PERIOD
+    stim.event(word, sof=sof)
+    stim.write(TARGET_CONTROL, 0, [masked])
+    stim.read(TARGET_CONTROL, 0, 1)
+    sof += model.EVENT_PERIOD
+    stim.event(word, sof=sof)
+
+    # reset with the mask set, then plain thresholds and an event whose masked towers must count
+    stim.idle(SETTLE)
+    stim.reset(1)
+    stim.read(TARGET_CONTROL, 0, 4)
+    stim.idle(150)
+    check(outcome_of(geometry[0], model.THRESHOLDS_RESET, window)
+          != outcome_of(masked_by(geometry[0], 15), model.THRESHOLDS_RESET, window),
+          "the mask changes the event after the reset")
+    stim.event(geometry[0])
+    stim.finish()
+
+    _, stream = model.run_stream(stim.items, SWEEP_ROWS)
+    enabled = [record.config.mask_enable for record in stream.events]
+    check(enabled == [True] * 5 + [False, True, False, True, False],
+          "mask in force at each sof %s" % "".join("1" if bit else "0" for bit in enabled))
+    return stim
+
+
 CASES = {
     "workload": case_workload,
     "config": case_config,
@@ -1084,6 +1274,7 @@ CASES = {
     "calibration": case_calibration,
     "extremes": case_extremes,
     "random": case_random,
+    "mask": case_mask,
 }
 
 

@@ -24,9 +24,11 @@ MAX_COUNT = 32
 READBACK_QUEUE = 4
 
 THRESHOLDS_RESET = 0x00010004
-THRESHOLDS_MASK = 0x03FF03FF
+THRESHOLDS_MASK = 0x83FF03FF
+MASK_ENABLE = 1 << 31
 WINDOW_RESET = 0x21
-IDENTITY_BASE = 0x5CB00100
+IDENTITY_BASE = 0x5CB00300
+MASK_FLAG = 1 << 15
 
 FLAG_FRAMING = 1 << 0
 FLAG_PACKET = 1 << 1
@@ -51,10 +53,12 @@ class Config:
     neighbour_threshold: int = (THRESHOLDS_RESET >> 16) & 0x3FF
     window: list = dataclasses.field(default_factory=lambda: [WINDOW_RESET] * 64)
     calibration: list = dataclasses.field(default_factory=lambda: [None] * 256)
+    mask_enable: bool = False
 
     @classmethod
     def from_thresholds(cls, register, window, calibration):
-        return cls(register & 0x3FF, (register >> 16) & 0x3FF, list(window), list(calibration))
+        return cls(register & 0x3FF, (register >> 16) & 0x3FF, list(window), list(calibration),
+                   bool(register & MASK_ENABLE))
 
 
 @dataclasses.dataclass
@@ -137,6 +141,12 @@ def towers_to_words(towers):
             word |= (towers[w // 4][8 * (w % 4) + i] & 0xFFFF) << (16 * i)
         words.append(word)
     return words
+
+
+# TOWER MASK
+def mask_towers(towers):
+    """Towers flagged in bit 15 with their ET cleared and their flags kept."""
+    return [[tower & ~0x3FF if tower & MASK_FLAG else tower for tower in row] for row in towers]
 
 
 # TILE GEOMETRY
@@ -313,7 +323,9 @@ def sort_order(calibrated):
 
 
 # EVENT PROCESSING
-def process_event(towers, seed_threshold, neighbour_threshold, window):
+def process_event(towers, seed_threshold, neighbour_threshold, window, mask_enable=False):
+    if mask_enable:
+        towers = mask_towers(towers)
     ets = split_tiles(towers)
     flags = 0
 
@@ -385,7 +397,8 @@ def output_words(result, calibration, event_number):
 
 def run_event(towers, config, event_number=0):
     """Supercluster words and trailer word of one event of towers[phi][eta]."""
-    result = process_event(towers, config.seed_threshold, config.neighbour_threshold, config.window)
+    result = process_event(towers, config.seed_threshold, config.neighbour_threshold, config.window,
+                           config.mask_enable)
     words, trailer = output_words(result, config.calibration, event_number)
     return words, trailer
 
@@ -584,7 +597,7 @@ class Stream:
         self.segment["event_counts"].append(cycle)
         config = Config.from_thresholds(self.thresholds, self.window, [None] * 256)
         result = process_event(words_to_towers(self.event_words), config.seed_threshold,
-                               config.neighbour_threshold, config.window)
+                               config.neighbour_threshold, config.window, config.mask_enable)
         number = ((sof - self.first_sof + EVENT_PERIOD // 2) // EVENT_PERIOD) % 256
         record = EventRecord(sof, cycle, number, result, config, len(self.segments) - 1)
         self.segment["events"].append(record)

@@ -1,3 +1,5 @@
+import argparse
+import importlib.util
 import os
 import random
 import sys
@@ -231,20 +233,190 @@ def test_stream_framing():
                      "T %016x 911" % trailer(1, 1, 1), expected_word, "T %016x 1577" % trailer(3, 1, 1), "F 01"], lines
 
 
+# TOWER MASK
+def test_tower_mask():
+    towers = blank()
+    towers[10][5] = 0x20 << 10 | 300
+    towers[10][6] = 0x1F << 10 | 120
+    towers[40][20] = 0x3F << 10 | 250
+    towers[41][21] = 200
+    zeroed = [row[:] for row in towers]
+    zeroed[10][5] = 0x20 << 10
+    zeroed[40][20] = 0x3F << 10
+    masked = config()
+    masked.mask_enable = True
+    assert model.run_event(towers, masked, 3) == model.run_event(zeroed, config(), 3)
+    words, last = model.run_event(towers, config(), 3)
+    assert words == [sc_word(450, 450, 20, 40, 1), sc_word(420, 420, 5, 10, 1)] and last == trailer(3, 2, 2), \
+        [hex(w) for w in words]
+    words, last = model.run_event(towers, masked, 3)
+    assert words == [sc_word(200, 200, 21, 41, 1), sc_word(120, 120, 6, 10, 1)] and last == trailer(3, 2, 1), \
+        [hex(w) for w in words]
+    assert model.mask_towers(towers)[10][5] == 0x8000 and model.mask_towers(towers)[10][6] == towers[10][6]
+
+    # The halo of the eta neighbour sees the masked ET, so the plain tower across the edge is the seed.
+    towers = blank()
+    towers[20][15] = 0x20 << 10 | 400
+    towers[20][16] = 150
+    assert seeds(model.process_event(towers, 4, 1, [0x21] * 64)) == [(15, 20)]
+    assert seeds(model.process_event(towers, 4, 1, [0x21] * 64, True)) == [(16, 20)]
+
+
+def event_items(sof, towers):
+    words = model.towers_to_words(towers)
+    return [("W", sof + w, int(w == 0), words[w]) for w in range(model.EVENT_WORDS)]
+
+
+def write_items(cycle, address, item):
+    return [("W", cycle, 0, model.header_word(model.OPCODE_WRITE, model.TARGET_CONTROL, address, 1)),
+            ("W", cycle + 1, 0, item)]
+
+
+def test_mask_stream():
+    # A write whose payload is in the cycle before an sof is seen by that event, one right after an event's last
+    # word is not, and a reset clears the bit.
+    towers = blank()
+    towers[0][3] = 0x20 << 10 | 90
+    towers[1][4] = 40
+    stimulus = []
+    for base in range(0, 256, 32):
+        stimulus.append(("W", base, 0, model.header_word(model.OPCODE_WRITE, model.TARGET_CALIBRATION, base, 32)))
+        stimulus += [("W", base + 1 + k, 0, 0x1000 << 16) for k in range(32)]
+    stimulus += write_items(398, 0, 1 << 31 | 0x00010004)
+    stimulus += event_items(400, towers)
+    stimulus += write_items(688, 0, 0x00010004)
+    stimulus.append(("W", 690, 0, model.header_word(model.OPCODE_READ, model.TARGET_CONTROL, 0, 3)))
+    stimulus += event_items(724, towers)
+    stimulus += write_items(1046, 0, 1 << 31 | 0x00010004)
+    stimulus += event_items(1048, towers)
+    stimulus.append(("R", 2100, 1))
+    stimulus.append(("W", 2105, 0, model.header_word(model.OPCODE_READ, model.TARGET_CONTROL, 0, 1)))
+    stimulus += event_items(2300, towers)
+    stimulus.append(("E", 3400))
+    lines, stream = model.run_stream(stimulus)
+    masked = ["S %016x" % sc_word(40, 40, 4, 1, 1)]
+    plain = ["S %016x" % sc_word(130, 130, 3, 0, 1)]
+    assert [record.config.mask_enable for record in stream.events] == [True, False, True, False]
+    assert lines == (["B %016x" % 0x00010004, "B %016x" % (1 << 32), "B %016x" % (2 << 32 | 0x5CB00302)]
+                     + masked + ["T %016x 687" % trailer(0, 1, 1)] + plain + ["T %016x 1011" % trailer(1, 1, 2)]
+                     + masked + ["T %016x 1335" % trailer(2, 1, 1), "X 2100"] + ["B %016x" % 0x00010004]
+                     + plain + ["T %016x 2587" % trailer(0, 1, 2), "F 00"]), lines
+
+
 TESTS = [test_single_tower, test_plateau_across_tile_edge, test_cluster_across_phi_wrap, test_seed_tie_order,
-         test_sweep_stop_rule, test_equal_indices_from_two_neighbours, test_stream_framing]
+         test_sweep_stop_rule, test_equal_indices_from_two_neighbours, test_stream_framing, test_tower_mask,
+         test_mask_stream]
+
+
+# RELEASE 1.0 CASES
+def load_release_model(folder):
+    path = os.path.join(folder, "model", "supercluster_model.py")
+    spec = importlib.util.spec_from_file_location("release_model", path)
+    module = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(module)
+    return module
+
+
+def read_stimulus(path):
+    items = []
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if not fields or fields[0].startswith("#"):
+                continue
+            if fields[0] == "W":
+                items.append(("W", int(fields[1]), int(fields[2]), int(fields[3], 16)))
+            elif fields[0] == "R":
+                items.append(("R", int(fields[1]), int(fields[2])))
+            else:
+                items.append(("E", int(fields[1])))
+    return items
+
+
+def read_lines(path):
+    with open(path) as handle:
+        return [line.strip() for line in handle if line.strip() and not line.startswith("#")]
+
+
+def thresholds_written(items):
+    """True if a write packet of the stimulus sets bit 31 of the thresholds."""
+    pending = []
+    for item in items:
+        if item[0] != "W":
+            continue
+        if pending and not item[2]:
+            if pending.pop(0) == 0 and item[3] >> 31 & 1:
+                return True
+            continue
+        pending = []
+        header = model.decode_header(item[3])
+        if header and header[0] == model.OPCODE_WRITE and header[1] == model.TARGET_CONTROL:
+            pending = list(range(header[2], header[2] + header[3]))
+    return False
+
+
+def allowed_difference(old, new, bit_31):
+    if not (old.startswith("B ") and new.startswith("B ")):
+        return False
+    old_word, new_word = int(old[2:], 16), int(new[2:], 16)
+    if old_word >> 32 != new_word >> 32:
+        return False
+    if old_word >> 32 == 2:
+        return old_word & 0xFFFFFF00 == 0x5CB00100 and new_word & 0xFFFFFF00 == 0x5CB00300 and old_word & 0xFF == new_word & 0xFF
+    return old_word >> 32 == 0 and bit_31 and old_word ^ new_word == 1 << 31
+
+
+def check_release_cases(release):
+    """Every release 1.0 case through both models: only identity and bit-31 threshold readback may differ."""
+    old_model = load_release_model(release)
+    cases = os.path.join(release, "tests", "cases")
+    names = sorted(name[:-5] for name in os.listdir(cases) if name.endswith(".stim"))
+    assert len(names) == 11, names
+    here = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+    for name in names:
+        items = read_stimulus(os.path.join(cases, name + ".stim"))
+        committed = read_lines(os.path.join(cases, name + ".expect"))
+        old_lines, _ = old_model.run_stream(items)
+        new_lines, _ = model.run_stream(items)
+        assert old_lines == committed, "%s: release 1.0 model differs from its own expect file" % name
+        assert len(old_lines) == len(new_lines), name
+        bit_31 = thresholds_written(items)
+        changed = [(old, new) for old, new in zip(old_lines, new_lines) if old != new]
+        wrong = [pair for pair in changed if not allowed_difference(*pair, bit_31)]
+        assert not wrong, "%s: %s" % (name, wrong[:3])
+        print("  %-12s %4d lines, %d readback words differ%s" % (name, len(old_lines), len(changed),
+                                                                 ", bit 31 written" if bit_31 else ""))
+        if name == "workload":
+            same_stimulus_but_masks(items, read_stimulus(os.path.join(here, name + ".stim")))
+        else:
+            assert read_stimulus(os.path.join(here, name + ".stim")) == items, "%s: stimulus changed" % name
+
+
+def same_stimulus_but_masks(old, new):
+    # The workload keeps its cycles, sof and packets. Only bit 15 of towers and bit 31 of threshold items change.
+    flags = sum(1 << (16 * i + 15) for i in range(8))
+    assert [item[:3] for item in old] == [item[:3] for item in new], "workload: cycles or sof changed"
+    for a, b in zip(old, new):
+        if a[0] == "W":
+            assert (a[3] ^ b[3]) & ~flags == 0, "workload: word at cycle %d changed beyond the mask bits" % a[1]
 
 
 def main():
+    parser = argparse.ArgumentParser(description="Self-checks of the reference model.")
+    parser.add_argument("--release", required=True,
+                        help="a release 1.0 copy of the project, with its model/ and tests/cases/")
+    args = parser.parse_args()
+    tests = TESTS + [lambda: check_release_cases(args.release)]
+    names = [test.__name__ for test in TESTS] + ["release_1_0_cases"]
     failed = 0
-    for test in TESTS:
+    for test, name in zip(tests, names):
         try:
             test()
-            print("PASS %s" % test.__name__)
-        except AssertionError as error:
+            print("PASS %s" % name)
+        except (AssertionError, OSError, ValueError, model.Ambiguous) as error:
             failed += 1
-            print("FAIL %s: %s" % (test.__name__, error))
-    print("%d passed, %d failed" % (len(TESTS) - failed, failed))
+            print("FAIL %s: %s" % (name, error))
+    print("%d passed, %d failed" % (len(tests) - failed, failed))
     return 1 if failed else 0
 
 

@@ -114,6 +114,7 @@ module supercluster_builder
   logic [1:0]  control_address;
   logic [9:0]  seed_threshold;
   logic [9:0]  neighbour_threshold;
+  logic        mask_enable;
   logic [5:0]  status;
   logic [31:0] control_data;
 
@@ -130,6 +131,7 @@ module supercluster_builder
     .read_address(control_address),
     .seed_threshold(seed_threshold),
     .neighbour_threshold(neighbour_threshold),
+    .mask_enable(mask_enable),
     .status(status),
     .read_data(control_data)
   );
@@ -222,6 +224,7 @@ module supercluster_builder
     .complete_event(complete_event),
     .seed_threshold(seed_threshold),
     .neighbour_threshold(neighbour_threshold),
+    .mask_enable(mask_enable),
     .feed_valid(feed_valid),
     .feed_row(feed_row),
     .feed_half(feed_half),

@@ -41,7 +41,6 @@ package supercluster_pkg;
   localparam logic [9:0] NEIGHBOUR_THRESHOLD_RESET = 10'd1;
   localparam logic [7:0] WINDOW_ENTRY_RESET = 8'h21;  // phi half-width 2, eta half-width 1
   localparam logic [15:0] IDENTITY = 16'h5CB0;
-  localparam logic [7:0] REVISION = 8'd1;
 
   // SCAN
   localparam int SCAN_CHAINS_TILE = 56;

@@ -15,11 +15,15 @@ module top_control_registers
 
   output logic [9:0]  seed_threshold,
   output logic [9:0]  neighbour_threshold,
+  output logic        mask_enable,      // zero the ET of towers flagged in bit 15
   output logic [5:0]  status,
   output logic [31:0] read_data
 );
 
-  localparam logic [31:0] IDENTITY_WORD = {IDENTITY, REVISION, 8'(SWEEP_ROWS)};
+  localparam logic [7:0] REVISION = 8'd3;
+
+  logic [7:0]  revision;
+  logic [31:0] identity_word;
 
   logic [5:0]  status_clear;
   logic [5:0]  status_set;
@@ -31,9 +35,11 @@ module top_control_registers
     if (!rst_n) begin
       seed_threshold <= SEED_THRESHOLD_RESET;
       neighbour_threshold <= NEIGHBOUR_THRESHOLD_RESET;
+      mask_enable <= 1'b0;
     end else if (control_write && write_address == 2'd0) begin
       seed_threshold <= write_data[9:0];
       neighbour_threshold <= write_data[25:16];
+      mask_enable <= write_data[31];
     end
   end
 
@@ -62,12 +68,22 @@ module top_control_registers
     end
   end
 
+  // IDENTITY
+  // The revision comes from tie cells that synthesis and layout keep, so that it can be changed on the metal layers.
+  revision_ties #(
+    .VALUE(REVISION)
+  ) u_revision (
+    .revision(revision)
+  );
+
+  assign identity_word = {IDENTITY, revision, 8'(SWEEP_ROWS)};
+
   // READ PORT
   always_comb begin
     case (read_address)
-      2'd0: read_data = {6'd0, neighbour_threshold, 6'd0, seed_threshold};
+      2'd0: read_data = {mask_enable, 5'd0, neighbour_threshold, 6'd0, seed_threshold};
       2'd1: read_data = {26'd0, status};
-      2'd2: read_data = IDENTITY_WORD;
+      2'd2: read_data = identity_word;
       default: read_data = events;
     endcase
   end

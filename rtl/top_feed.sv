@@ -16,6 +16,7 @@ module top_feed
   input  logic [7:0]         complete_event,
   input  logic [9:0]         seed_threshold,
   input  logic [9:0]         neighbour_threshold,
+  input  logic               mask_enable,
 
   output logic [3:0]         feed_valid,
   output logic [3:0][5:0]    feed_row,
@@ -88,11 +89,25 @@ module top_feed
   assign feed_valid = valid_stage[STAGES];
   assign feed_row = row_stage[STAGES];
   assign feed_half = half_stage[STAGES];
-  assign feed_data = data_stage[STAGES];
   assign feed_done = done_stage[STAGES];
   assign feed_event = event_stage[STAGES];
   assign feed_seed_threshold = seed_stage[STAGES];
   assign feed_neighbour_threshold = neighbour_stage[STAGES];
+
+  // TOWER MASK
+  // The gates follow the tile registers. A write of mask_enable whose payload word is at the pins in the cycle before
+  // an sof reaches the register in the cycle in which word 0 reaches the tile registers, a cycle after word 0 has left
+  // the reorder stage.
+  always_comb begin
+    for (int t = 0; t < 4; t++) begin
+      for (int i = 0; i < 8; i++) begin
+        feed_data[t][16*i +: 16] = data_stage[STAGES][t][16*i +: 16];
+        if (mask_enable && data_stage[STAGES][t][16*i+15]) begin
+          feed_data[t][16*i +: ET_BITS] = '0;
+        end
+      end
+    end
+  end
 
   // MERGER RELEASE
   always_ff @(posedge clk) begin

@@ -55,6 +55,7 @@ module supercluster_builder_tb;
 
   // RUN STATE
   string case_name;
+  string case_folder;
   int cycle = -1;
   bit started = 1'b0;
   bit finished = 1'b0;
@@ -663,8 +664,11 @@ module supercluster_builder_tb;
     if (!$value$plusargs("case=%s", case_name)) begin
       case_name = "workload";
     end
-    read_stimulus({"tests/cases/", case_name, ".stim"});
-    read_expect({"tests/cases/", case_name, ".expect"});
+    if (!$value$plusargs("cases=%s", case_folder)) begin
+      case_folder = "tests/cases";
+    end
+    read_stimulus({case_folder, "/", case_name, ".stim"});
+    read_expect({case_folder, "/", case_name, ".expect"});
     match_resets();
 
     // initial reset, then cycle 0 is the first cycle with sb_ready high

@@ -7,7 +7,8 @@ module reset_x_tb;
   localparam int UNKNOWN_CYCLES = 3;    // rst_n unknown, every register still X
   localparam int RESET_CYCLES = 2;      // one cycle is the minimum
   localparam int RESET_DEPTH = 4;       // rst_n port to every register
-  localparam int PACKET_CYCLE = 2;      // counted from the first ready cycle
+  localparam int PACKET_CYCLE = 2;      // counted from the first ready cycle, one read a cycle
+  localparam logic [7:0] TOP_REVISION = 8'd3;
   localparam int EVENT_CYCLE = 8;
   localparam int RUN_CYCLES = 900;      // from the first ready cycle, past the event's trailer
   localparam int REPORT_LIMIT = 20;
@@ -68,22 +69,28 @@ module reset_x_tb;
   function automatic logic [127:0] event_word(input int w);
     logic [127:0] word;
 
+    // Every tower carries the bad-channel flag, so that an unknown mask_enable would reach the outputs.
     word = '0;
     for (int i = 0; i < 8; i++) begin
       word[16*i +: 10] = tower_et(8 * (w % 4) + i, w / 4);
+      word[16*i + 15] = 1'b1;
     end
     return word;
   endfunction
 
-  // A read of the identity register, one item
-  function automatic logic [127:0] read_header();
+  // A read of one control register, one item: the thresholds with mask_enable, then the identity
+  localparam logic [15:0] READ_ADDRESSES [2] = '{16'd0, 16'd2};
+  localparam logic [31:0] READ_VALUES [2] = '{{6'd0, NEIGHBOUR_THRESHOLD_RESET, 6'd0, SEED_THRESHOLD_RESET},
+                                              {IDENTITY, TOP_REVISION, 8'(SWEEP_ROWS)}};
+
+  function automatic logic [127:0] read_header(input int item);
     logic [127:0] word;
 
     word = '0;
     word[127:96] = HEADER_SIGNATURE;
     word[95:92] = OPCODE_READ;
     word[91:88] = TARGET_CONTROL;
-    word[79:64] = 16'd2;
+    word[79:64] = READ_ADDRESSES[item];
     word[63:48] = 16'd1;
     word[0] = ^word;
     return word;
@@ -108,16 +115,23 @@ module reset_x_tb;
                sb_sc_overflow, sb_sweep_limit);
       end
     end
+    // The calibration table has no reset value, so a supercluster's calibrated ET (bits 21:0) may be unknown here.
+    if (sc_valid === 1'b1 && (sc_last === 1'b1 ? $isunknown(sc_data) : $isunknown(sc_data[63:22]))) begin
+      errors++;
+      if (errors <= REPORT_LIMIT) begin
+        $error("%s cycle %0d: sc_data %h", phase, cycle, sc_data);
+      end
+    end
     if (sc_valid === 1'b1 && sc_last === 1'b1) begin
       trailers++;
       trailer_word = sc_data;
     end
     if (sc_valid === 1'b1 && sc_readback === 1'b1) begin
-      readbacks++;
-      if (sc_data[51:0] !== {4'd0, 16'd2, IDENTITY, REVISION, 8'(SWEEP_ROWS)}) begin
+      if (readbacks >= 2 || sc_data[51:0] !== {4'd0, READ_ADDRESSES[readbacks], READ_VALUES[readbacks]}) begin
         errors++;
         $error("cycle %0d: readback word %h", cycle, sc_data);
       end
+      readbacks++;
     end
   endtask
 
@@ -148,9 +162,9 @@ module reset_x_tb;
       tower_valid = 1'b0;
       tower_sof = 1'b0;
       tower_data = '0;
-      if (cycle == PACKET_CYCLE) begin
+      if (cycle == PACKET_CYCLE || cycle == PACKET_CYCLE + 1) begin
         tower_valid = 1'b1;
-        tower_data = read_header();
+        tower_data = read_header(cycle - PACKET_CYCLE);
       end
       if (cycle >= EVENT_CYCLE && cycle < EVENT_CYCLE + EVENT_WORDS) begin
         tower_valid = 1'b1;
@@ -160,16 +174,16 @@ module reset_x_tb;
       @(negedge clk);
     end
 
-    // the run must have carried a trailer and the readback word
+    // the run must have carried a trailer and both readback words
     if (trailers != 1) begin
       errors++;
       $error("%0d trailers, expected one", trailers);
     end
-    if (readbacks != 1) begin
+    if (readbacks != 2) begin
       errors++;
-      $error("%0d readback words, expected one", readbacks);
+      $error("%0d readback words, expected two", readbacks);
     end
-    $display("RESET-X: reset of %0d cycles from an unknown start, %0d cycles checked, %0d trailer (%h), %0d readback",
+    $display("RESET-X: reset of %0d cycles from an unknown start, %0d cycles checked, %0d trailer (%h), %0d readbacks",
              RESET_CYCLES, checked, trailers, trailer_word, readbacks);
     if (errors > 0) begin
       $display("RESET-X FAIL: %0d errors", errors);
