@@ -59,6 +59,12 @@ if {[llength $gates]} {
   set_dont_touch $gates
 }
 
+# The revision's tie cells stay, so that a metal-only change can move a bit from one to the other.
+set ties [get_cells -hierarchical -quiet {*u_revision*u_high *u_revision*u_low}]
+if {[llength $ties]} {
+  set_dont_touch $ties
+}
+
 read_sdc -read_dir /opt/signoff constraints/${level}_func.sdc
 
 # Port budgets count from the mean clock arrival at the registers, not from the clock port, so the estimate takes the
