@@ -35,6 +35,7 @@
     "top": "supercluster_builder_tb",
     "files": [
       "rtl/cluster_tile.sv",
+      "rtl/revision_ties.sv",
       "rtl/supercluster_builder.sv",
       "rtl/tile_accumulator.sv",
       "rtl/tile_accumulator_slot.sv",
@@ -65,6 +66,7 @@
     "seconds": 10,
     "plusargs": [
       "+case=workload",
+      "+case=mask",
       "+case=config",
       "+case=reset",
       "+case=reset_random +verilator+rand+reset+2 +verilator+seed+7",

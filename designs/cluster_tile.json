@@ -45,6 +45,7 @@
       "rtl/merger_sum.sv",
       "rtl/merger_table_fifo.sv",
       "rtl/merger_window_table.sv",
+      "rtl/revision_ties.sv",
       "rtl/supercluster_builder.sv",
       "rtl/top_control_registers.sv",
       "rtl/top_feed.sv",
@@ -65,6 +66,7 @@
     "seconds": 10,
     "plusargs": [
       "+case=workload",
+      "+case=mask",
       "+case=config",
       "+case=reset",
       "+case=reset_random +verilator+rand+reset+2 +verilator+seed+7",
