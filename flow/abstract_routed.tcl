@@ -17,11 +17,16 @@ read_spef $abstract_dir/${level}_$corner.spef
 report_clock_latency
 
 write_timing_model -library_name ${level}_$corner -cell_name $level $abstract_dir/${level}_$corner.lib
-# The LEF, and the mean insertion from the clock pin at SS, which the top balances against its own registers
+# The LEF, and the mean insertion from the clock pin at SS, which the top balances against its own registers. The
+# early one at FF gives the top's route stage the partition's mean arrival for its hold shares.
+source $flow_dir/corners.tcl
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $abstract_dir/$level.lef
-  source $flow_dir/corners.tcl
   set insertion [open $abstract_dir/${level}_insertion.txt w]
   puts $insertion [format %.1f [mean [clock_arrivals]]]
+  close $insertion
+} elseif {$corner eq "FF"} {
+  set insertion [open $abstract_dir/${level}_insertion_FF.txt w]
+  puts $insertion [format %.1f [mean [clock_arrivals min]]]
   close $insertion
 }

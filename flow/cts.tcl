@@ -48,6 +48,10 @@ foreach inst [block_instances] {
 }
 puts "sram clock pins taken off the tree: [llength $sram_hooks]"
 
+# SCAN CHAIN ENDS
+set chain_ends [find_chain_ends]
+puts "scan chain end flops: [llength $chain_ends]"
+
 # CLOCK GATES
 # The tile's label array hangs on one gate, and its weak drive made that branch the longest.
 set gate_master [[ord::get_db] findMaster $clock_gate_cell]
@@ -154,10 +158,12 @@ estimate_parasitics -placement
 report_corners
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
+restore_chain_ends
 estimate_parasitics -placement
 
 repair_hold
 detailed_placement
+restore_chain_ends
 report_hold_buffers
 check_placement
 
@@ -175,4 +181,5 @@ report_design_area
 report_checks -path_delay max -group_path_count 3 -format end
 report_checks -path_delay min -group_path_count 3 -format end
 
+release_chain_ends
 save_stage 5_cts

@@ -81,8 +81,15 @@ place-$(1): $(BUILD)/$(1)/placed.def
 layout-$(1): $(BUILD)/$(1)/placed.def $(BUILD)/$(1)/layout/4_place.png
 
 check-floorplan-$(1): $(BUILD)/$(1)/placed.def
-	$$(call layout_env,$(1)) CHECK_DEF=$$(or $$(CHECK_DEF),$$<) $(OPENROAD_EXE) -exit flow/check_floorplan.tcl \
+	$$(call layout_env,$(1)) CHECK_DEF=$$(or $$(CHECK_DEF),$$<) CHECK_STAGE=placed $(OPENROAD_EXE) -exit flow/check_floorplan.tcl \
 	  2>&1 | tee $(BUILD)/$(1)/layout/check_floorplan.log | grep -E '^(check|CHECK)'
+
+# the same rules on the final layout, without its fill in the utilization
+.PHONY: check-floorplan-final-$(1) check-floorplan-final-all
+check-floorplan-final-all: check-floorplan-final-$(1)
+check-floorplan-final-$(1): $(BUILD)/$(1)/final/$(1).def
+	$$(call layout_env,$(1)) CHECK_DEF=$$(or $$(CHECK_DEF),$$<) CHECK_STAGE=final $(OPENROAD_EXE) -exit flow/check_floorplan.tcl \
+	  2>&1 | tee $(BUILD)/$(1)/layout/check_floorplan_final.log | grep -E '^(check|CHECK)'
 endef
 $(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level))))
 
@@ -118,7 +125,8 @@ KLAYOUT ?= klayout
 layout_routed_views_cluster_tile :=
 layout_routed_views_cluster_merger :=
 layout_routed_views_supercluster_builder := $(foreach p,cluster_tile cluster_merger,$(BUILD)/$(p)/abstract_routed/$(p).lef \
-  $(BUILD)/$(p)/abstract_routed/$(p)_insertion.txt $(foreach c,SS TT FF,$(BUILD)/$(p)/abstract_routed/$(p)_$(c).lib))
+  $(BUILD)/$(p)/abstract_routed/$(p)_insertion.txt $(BUILD)/$(p)/abstract_routed/$(p)_insertion_FF.txt \
+  $(foreach c,SS TT FF,$(BUILD)/$(p)/abstract_routed/$(p)_$(c).lib))
 layout_gds_blocks_cluster_tile :=
 layout_gds_blocks_cluster_merger :=
 layout_gds_blocks_supercluster_builder := $(foreach p,cluster_tile cluster_merger,$(BUILD)/$(p)/final/$(p).gds)
@@ -168,6 +176,7 @@ $(foreach level,cluster_tile cluster_merger,$(foreach corner,SS TT FF,$(eval $(c
 
 define routed_abstract_targets
 $(BUILD)/$(1)/abstract_routed/$(1).lef $(BUILD)/$(1)/abstract_routed/$(1)_insertion.txt: $(BUILD)/$(1)/abstract_routed/$(1)_SS.lib ;
+$(BUILD)/$(1)/abstract_routed/$(1)_insertion_FF.txt: $(BUILD)/$(1)/abstract_routed/$(1)_FF.lib ;
 
 .PHONY: abstract-routed-$(1)
 abstract-routed-$(1): $(foreach corner,SS TT FF,$(BUILD)/$(1)/abstract_routed/$(1)_$(corner).lib)

@@ -20,11 +20,17 @@ set stage_start [clock seconds]
 global_placement -timing_driven -density $placement_density -skip_io
 puts "time: global placement [expr {[clock seconds] - $stage_start}] s"
 
-# SCAN STITCH
-source $flow_dir/scan_stitch.tcl
+# SCAN WIRES
+# The top's buffers on its wires between scan ports and tiles go in first, so that the spare islands cover them.
 if {$level eq "supercluster_builder"} {
   source $flow_dir/scan_wires.tcl
 }
+
+# SPARE CELLS AND REVISION TIES
+source $flow_dir/spares.tcl
+
+# SCAN STITCH
+source $flow_dir/scan_stitch.tcl
 connect_supplies
 detailed_placement
 

@@ -59,6 +59,10 @@ if {$cut_shapes} {
   check_power_grid -net VSS
 }
 
+# SCAN CHAIN ENDS
+set chain_ends [find_chain_ends]
+puts "scan chain end flops: [llength $chain_ends]"
+
 # GLOBAL ROUTE
 set layers $bottom_routing_layer-$top_routing_layer($level)
 set_routing_layers -signal $layers -clock $layers
@@ -79,6 +83,7 @@ repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_hold
 detailed_placement
+restore_chain_ends
 global_route -end_incremental -congestion_report_file $layout_dir/6_route_congestion_repair.rpt
 check_placement
 estimate_parasitics -global_routing
@@ -110,13 +115,18 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
 repair_hold
 mend_hold_endpoints
+if {$level eq "supercluster_builder"} {
+  mend_partition_shares
+}
 detailed_placement
+restore_chain_ends
 global_route -end_incremental
 detailed_route -output_drc $layout_dir/6_route_drc.rpt -verbose 1
 puts "time: repair on extracted wires [expr {[clock seconds] - $stage_start}] s"
 puts "detailed route violations: [detailed_route_num_drvs]"
 check_placement
 
+release_chain_ends
 save_stage 6_route
 
 # REPORTS

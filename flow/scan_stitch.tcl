@@ -19,13 +19,22 @@ proc net_of {bterm} {
   return $net
 }
 
-proc reaches_block {net} {
-  if {$net eq "NULL"} {
+# Through the buffers that the top's scan wires carry
+proc reaches_block {net {seen {}}} {
+  if {$net eq "NULL" || $net in $seen} {
     return 0
   }
+  lappend seen $net
   foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
       return 1
+    }
+    if {[string match scan_*_wire_* [$inst getName]]} {
+      set other [expr {[$iterm isInputSignal] ? [$inst findITerm Y] : [$inst findITerm A]}]
+      if {[reaches_block [$other getNet] $seen]} {
+        return 1
+      }
     }
   }
   return 0
@@ -95,7 +104,7 @@ proc nearest_free_flop {port} {
   global flops flop_positions taken
   set best ""
   foreach flop $flops position $flop_positions {
-    if {[dict exists $taken $flop]} {
+    if {[dict exists $taken $flop] || [string match spare_* [$flop getName]]} {
       continue
     }
     set gap [distance $port $position]
@@ -209,8 +218,9 @@ foreach chain $chains first $first_flops last $last_flops {
   [lindex $chain 1] connect $previous
   lappend lengths [llength $segment]
 }
+# Kept ties (the revision's and the spares') stay without loads.
 foreach inst [$block getInsts] {
-  if {[string match TIE* [[$inst getMaster] getName]]} {
+  if {[string match TIE* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
     set net [[lindex [$inst getITerms] 0] getNet]
     set loads 0
     foreach iterm [$inst getITerms] {

@@ -49,6 +49,26 @@ set scan_wire_buffer   BUFx12f_ASAP7_75t_SL   ;# on the top's wires between scan
 set scan_en_leaf_fanout 24
 set scan_en_tree_fanout 12
 
+# SPARE CELLS
+# Islands on a grid of squares over the core, {x y} in um. A square's centre is at most 0.71 of its diagonal pitch
+# from its corners, so 25 um of reach needs pitches under 35 um. The partitions' pitches give about 1% of their final
+# cells as spares, and the top's is set by the reach alone. A square without logic at global placement gets an
+# island too where at least this share of it is free of blocks, because repair and the scan enable tree may place
+# cells there later.
+array set spare_island_pitch {
+  cluster_tile          {21.6 19.0}
+  cluster_merger        {22.0 23.2}
+  supercluster_builder  {30.0 30.0}
+}
+set spare_free_share   0.02
+set spare_distance_limit 25.0   ;# um from any logic cell to its nearest island
+set spare_share_min    0.9    ;# percent of a partition's cells, fill, decap and taps aside
+set revision_pair_distance 3.0  ;# um between the centres of a revision bit's two tie cells
+set spare_vt           R
+set spare_gates        {INVx1 INVx3 BUFx2 BUFx4 NAND2x1 NOR2x1 AND2x2 OR2x2 XOR2x2 AO22x1 AOI22x1 OAI22x1 TIEHIx1 TIELOx1}
+set spare_flop         SDFHx1
+set spare_flop_count   2
+
 # PLACEMENT
 set placement_density  0.70
 set utilization_growth 0.10   ;# repair at placement may add this much to the start
@@ -76,6 +96,7 @@ set hold_buffer_limit  7.0    ;# percent of cell area
 set hold_mend_slack    5      ;# ps at FF, below which an endpoint left by repair gets its own delay cell
 set hold_mend_cell     HB1xp67_ASAP7_75t_R
 set hold_mend_setup_slack 50  ;# ps at SS that such an endpoint must have, for the cell's 35 ps there
+set hold_share_margin  5      ;# ps above a partition input's smallest share at FF, for the flat session's own means
 
 # GLOBAL AND DETAILED ROUTE
 set bottom_routing_layer M2   ;# M1 carries only the cells' own pins and rails
