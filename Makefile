@@ -180,12 +180,13 @@ $(SCAN_CELL_DIR)/cells.f: FORCE
 	done
 	@mv $@.new $@
 
-# The netlist and the chain table come from the placed database. At the top the partitions are empty
-# modules, so only the top's own chains are shifted there.
+# The netlist and the chain table come from the final database, with the hold delay cells in the chains. At the
+# top the partitions are empty modules, so only the top's own chains are shifted there.
 define scan_shift_rules
-$(BUILD)/$(1)/scan/$(1).v: $(BUILD)/$(1)/layout/4_place.odb tests/scan_shift/chains.tcl
+$(BUILD)/$(1)/scan/$(1).v: $(BUILD)/$(1)/final/$(1).gds tests/scan_shift/chains.tcl
 	@mkdir -p $$(@D)
-	@$$(call layout_env,$(1)) SCAN_DIR=$$(@D) $(PNR_EXE) -exit tests/scan_shift/chains.tcl > $$(@D)/chains.log 2>&1 \
+	@$$(call layout_env,$(1)) SCAN_DIR=$$(@D) SCAN_ODB=$(BUILD)/$(1)/final/$(1).odb $(PNR_EXE) -exit tests/scan_shift/chains.tcl \
+	  > $$(@D)/chains.log 2>&1 \
 	  || { rm -f $$@; tail -n 25 $$(@D)/chains.log; exit 1; }
 	@grep '^scan trace' $$(@D)/chains.log
 
@@ -279,9 +280,11 @@ check-shares-all: $(addprefix check-shares-,$(LEVELS))
 include flow/flat_timing.mk
 include flow/budgets.mk
 include flow/clock_slew.mk
+include flow/spares.mk
 
 # HANDOFF, BUDGET TABLES AND PIN ORDER
 include flow/budget_tables.mk
+include flow/fingerprint.mk
 include flow/handoff.mk
 
 # SIGN-OFF
@@ -289,9 +292,9 @@ include flow/handoff.mk
 # partitions first, since the top's run reads their verdicts), then the project's own checks, every one of them run
 # even after one fails, so that each result is on record. SIGNOFF_RECORD=--record writes the figures to runs/signoff.csv.
 SIGNOFF_RECORD ?=
-OWN_CHECKS := check-floorplan-all check-reset-x check-exchange-latency check-scan-shift-all check-routed-all \
-  check-shares-all check-flat-timing check-budgets check-clock-slew-all equiv-all check-top-drc-markers \
-  check-event-count check-event-count-fault
+OWN_CHECKS := check-floorplan-all check-floorplan-final-all check-reset-x check-exchange-latency check-scan-shift-all \
+  check-routed-all check-shares-all check-flat-timing check-budgets check-clock-slew-all equiv-all check-top-drc-markers \
+  check-event-count check-event-count-fault check-spares-all check-spares-fault check-fingerprint-all
 
 define signoff_rules
 .PHONY: signoff-$(1)

@@ -4,6 +4,12 @@ source $flow_dir/pins.tcl
 read_physical_libraries
 read_def $::env(CHECK_DEF)
 
+# Placed or final layout
+set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "placed"}]
+if {$stage ni {placed final}} {
+  error "CHECK_STAGE is $stage, not placed or final"
+}
+
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set core [$block getCoreArea]
@@ -35,6 +41,7 @@ if {[info exists rule_utilization($level)]} {
 verdict settings $settings_ok "utilization, channel $channel_width um, chains of at most $scan_chain_limit, top layer $top_routing_layer($level)"
 
 # UTILIZATION
+# Fill and decap cells take every free site of a final layout, so there they count as free area, as do the taps.
 set cell_area 0.0
 set block_area 0.0
 set partitions {}
@@ -43,19 +50,20 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} {
     set block_area [expr {$block_area + [master_area $master]}]
     lappend partitions $inst
-  } else {
+  } elseif {$stage eq "placed" || ![regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
     set cell_area [expr {$cell_area + [master_area $master]}]
   }
 }
+set uncounted [expr {$stage eq "final" ? ", fill, decap and taps left out" : ""}]
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 if {$level eq "supercluster_builder"} {
   set own [expr {$cell_area / ($core_area - $block_area)}]
-  verdict utilization 1 [format "own cells %.1f%% of the core outside the partitions" [expr {100 * $own}]]
+  verdict utilization 1 [format "own cells %.1f%% of the core outside the partitions%s" [expr {100 * $own}] $uncounted]
 } else {
   set utilization [expr {($cell_area + $block_area) / $core_area}]
   set target $target_utilization($level)
   verdict utilization [expr {$utilization >= $target - 0.005 && $utilization <= $target + $utilization_growth}] \
-    [format "%.1f%% of the core, start %.0f%%, at most %.0f%% after repair" [expr {100 * $utilization}] \
+    [format "%.1f%% of the core%s, start %.0f%%, at most %.0f%% after repair" [expr {100 * $utilization}] $uncounted \
       [expr {100 * $target}] [expr {100 * ($target + $utilization_growth)}]]
 }
 
@@ -414,13 +422,15 @@ verdict scan_chains [expr {$chains == $scan_chains && $longest <= $rule_chain_le
 verdict scan_chain_ends [expr {[llength $far_ends] == 0 && $chains > 0}] \
   "first and last flops within $scan_end_distance um of their scan_in and scan_out pins; far: [llength $far_ends] [lrange $far_ends 0 3]"
 
+# Repair may split a long enable net of the final layout with an inverter pair: inverters are followed, and an
+# enable pin behind an odd number of them breaks the tree.
 set scan_enable [[$block findBTerm scan_en] getNet]
 set widest 0
 set tree_ok 1
 set reached 0
-set nets [list $scan_enable]
+set nets [list [list $scan_enable 0]]
 while {[llength $nets] > 0} {
-  set net [lindex $nets 0]
+  lassign [lindex $nets 0] net odd
   set nets [lrange $nets 1 end]
   set loads 0
   foreach iterm [$net getITerms] {
@@ -429,9 +439,12 @@ while {[llength $nets] > 0} {
     }
     incr loads
     set inst [$iterm getInst]
-    if {[regexp {^BUF} [[$inst getMaster] getName]]} {
-      lappend nets [[$inst findITerm Y] getNet]
-    } elseif {[[$iterm getMTerm] getName] in {SE scan_en}} {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^BUF} $master]} {
+      lappend nets [list [[$inst findITerm Y] getNet] $odd]
+    } elseif {[regexp {^INV} $master]} {
+      lappend nets [list [[$inst findITerm Y] getNet] [expr {!$odd}]]
+    } elseif {[[$iterm getMTerm] getName] in {SE scan_en} && !$odd} {
       incr reached
     } else {
       set tree_ok 0
@@ -443,7 +456,7 @@ verdict scan_enable_tree [expr {$tree_ok && $widest <= $scan_en_leaf_fanout && $
   "$reached enable pins reached through buffers, widest fanout $widest (at most $scan_en_leaf_fanout)"
 
 if {$failures > 0} {
-  puts "CHECK FAILED: $failures of the floorplan and scan rules fail for $level in $::env(CHECK_DEF)"
+  puts "CHECK FAILED: $failures of the floorplan and scan rules fail for $level in the $stage layout $::env(CHECK_DEF)"
   exit 1
 }
-puts "CHECK PASSED: floorplan and scan rules hold for $level in $::env(CHECK_DEF)"
+puts "CHECK PASSED: floorplan and scan rules hold for $level in the $stage layout $::env(CHECK_DEF)"

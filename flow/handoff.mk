@@ -1,6 +1,7 @@
 # HANDOFF
 # Each level's views for the chip's top-level owner, taken from the final layouts as they stand. These targets
-# build no layout: a missing or stale view fails the run, and the layout targets must be run first.
+# build no layout: a missing or stale view fails the run, and the layout targets must be run first. The fingerprint
+# and the spare-cell table are written from the final DEF by their own targets, which the hand-off runs first.
 HANDOFF_DIR = $(BUILD)/handoff
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_NOTE_RC := Every corner's SPEF is extracted with the kit's one extraction rule set \
@@ -23,6 +24,8 @@ handoff_routed = $(BUILD)/$(1)/abstract_routed/$(1)
 # $(call handoff_args,LEVEL): the inputs, what each is made from, and the manifest's notes and versions
 handoff_args = --level $(1) --out $(HANDOFF_DIR)/$(1) --work $(HANDOFF_DIR)/.$(1).partial \
   --def $(call handoff_final,$(1)).def --made-from $(call handoff_final,$(1)).gds=$(call handoff_final,$(1)).def \
+  $(foreach view,.fingerprint _spares.tsv,--copy $(1)$(view)=$(call handoff_final,$(1))$(view) \
+    --made-from $(call handoff_final,$(1))$(view)=$(call handoff_final,$(1)).def) \
   --copy $(1).gds=$(call handoff_final,$(1)).gds --copy $(1).v=$(call handoff_final,$(1)).v \
   $(foreach mode,func shift,--copy $(1)_$(mode).sdc=constraints/$(1)_$(mode).sdc) \
   $(if $(filter supercluster_builder,$(1)),$(handoff_top_args),$(call handoff_partition_args,$(1))) \
@@ -67,7 +70,7 @@ endef
 
 define handoff_rules
 .PHONY: handoff-$(1)
-handoff-$(1): $(if $(filter supercluster_builder,$(1)),budget-tables)
+handoff-$(1): fingerprint-$(1) spare-table-$(1) $(if $(filter supercluster_builder,$(1)),budget-tables)
 	@python3 flow/handoff.py --check $$(call handoff_args,$(1))
 	$(if $(filter supercluster_builder,$(1)),$$(handoff_top_spef))
 	@python3 flow/handoff.py $$(call handoff_args,$(1))

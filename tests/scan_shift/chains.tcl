@@ -3,7 +3,7 @@ source $flow_dir/pins.tcl
 
 set scan_dir $::env(SCAN_DIR)
 file mkdir $scan_dir
-read_db $layout_dir/4_place.odb
+read_db $::env(SCAN_ODB)
 set block [ord::get_db_block]
 
 # NETLIST
