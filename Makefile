@@ -287,6 +287,9 @@ include flow/budget_tables.mk
 include flow/fingerprint.mk
 include flow/handoff.mk
 
+# METAL-ONLY CHANGES
+include eco/revision_4/revision.mk
+
 # SIGN-OFF
 # Every level rebuilt to its GDS from the committed files, the sign-off command's whole run at each level (the
 # partitions first, since the top's run reads their verdicts), then the project's own checks, every one of them run
