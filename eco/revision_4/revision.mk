@@ -27,6 +27,24 @@ $(REVISION_SOURCE)/.patched: $(REVISION_BUILD)/src.sha256
 	@for patch in $(REVISION_PATCHES); do patch -p1 -s -d $(REVISION_SOURCE) < $$patch || exit 1; done
 	@touch $@
 
+# MODEL AND CASES OF THE PATCHED COPY
+.PHONY: revision-test revision-model-test revision-cases-check revision-check-reset-x
+revision-test: revision-model-test revision-cases-check revision-check-reset-x
+
+revision-model-test: $(REVISION_SOURCE)/.patched
+	@rm -rf $(REVISION_BUILD)/release_1.0 && mkdir -p $(REVISION_BUILD)/release_1.0
+	git archive $(RELEASE_1_0_COMMIT) model tests/cases | tar -x -C $(REVISION_BUILD)/release_1.0
+	python3 $(REVISION_SOURCE)/model/test_model.py --release $(REVISION_BUILD)/release_1.0
+
+revision-cases-check: $(REVISION_SOURCE)/.patched
+	@rm -rf $(REVISION_BUILD)/cases && mkdir -p $(REVISION_BUILD)/cases
+	python3 $(REVISION_SOURCE)/model/make_cases.py --out $(REVISION_BUILD)/cases > $(REVISION_BUILD)/cases/summary.txt
+	diff -r -q $(REVISION_SOURCE)/tests/cases $(REVISION_BUILD)/cases --exclude summary.txt
+
+revision-check-reset-x: $(REVISION_SOURCE)/.patched
+	@$(MAKE) --no-print-directory BUILD=$(REVISION_TREE) RTL_DIR=$(REVISION_SOURCE)/rtl \
+	  RESET_X_BENCH=$(REVISION_SOURCE)/tests/reset_x/reset_x_tb.sv check-reset-x
+
 # The partitions are the release's: their folders are linked, never built, in the trial's tree.
 $(REVISION_TREE)/.partitions:
 	@mkdir -p $(REVISION_TREE)
@@ -104,7 +122,7 @@ revision-check-routed: $(REVISION_FINAL).gds
 # SIGN-OFF OF THE TRIAL
 # Its own configuration, with the top's locked limits, a frozen table that keeps the base layers against the
 # release's final DEF, and its own goals. The trial is not a release, so only these checks run.
-REVISION_SIGNOFF_CHECKS ?= frozen,equiv,rtl,goals
+REVISION_SIGNOFF_CHECKS ?= frozen,equiv,rtl,bench,placement,routing,goals
 
 .PHONY: revision-signoff
 revision-signoff: revision-synth $(REVISION_FINAL).gds
