@@ -10,7 +10,8 @@ KEYS = ("level", "def_units", "die_area", "instances", "fill", "decap", "tap", "
         "layout_threads", "router", "synthesis", "digest")
 
 HEADER = """\
-# Fingerprint of the final layout of {level}, read from the COMPONENTS section of its final DEF.
+# Fingerprint of the final layout of {level}, written by flow/fingerprint.py (make record-fingerprints) from the
+# COMPONENTS section of its final DEF.
 # digest is the sha256 of one line "name master x y orient" for every component, written as in the DEF (escaped
 # names, x and y of the placed origin in DEF database units, the orientation; an unplaced component has "- -" for x y
 # and "UNPLACED" for orient), each line ending in a newline, the lines sorted by byte value. The placement status
