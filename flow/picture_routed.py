@@ -15,6 +15,9 @@ parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--lef", action="append", default=[])
 parser.add_argument("--sram", action="append", default=[])
 parser.add_argument("--partition", action="append", default=[], help="NAME=DEF of a block drawn with its routed content")
+parser.add_argument("--window", help="X0,Y0,X1,Y1 in microns of the die, drawn in place of the whole die")
+parser.add_argument("--highlight", action="append", default=[], help="regular expression of instance names")
+parser.add_argument("--signal-opacity", type=float, default=0.55)
 parser.add_argument("--width", type=int, default=960)
 parser.add_argument("--colors", type=int, default=16)
 parser.add_argument("--threads", type=int, default=4)
@@ -27,19 +30,23 @@ for path in args.lef + [args.def_file] + [entry.split("=", 1)[1] for entry in ar
     if not os.path.isfile(path):
         sys.exit("picture_routed: no file %s" % path)
 lef_files = [os.path.abspath(path) for path in args.lef]
+if args.window and len(args.window.split(",")) != 4:
+    sys.exit("picture_routed: the window takes X0,Y0,X1,Y1, not %s" % args.window)
 
 # COLOURS
 # At the width of a page a pixel spans several tracks, so every layer is drawn as the share of the
 # pixel that its metal covers. A layer used on every track at minimum pitch covers half of it.
 signal_layers = [
     ("M2", 0xb040ff), ("M3", 0x40d040), ("M4", 0x3090ff), ("M5", 0xffd000), ("M6", 0xff5030), ("M7", 0x30e0e0)]
-signal_opacity = 0.55
 full_layer_share = 0.5
 strap_opacity = {"M5": 0.45, "M6": 0.45, "M7": 0.12, "M8": 0.08, "M9": 0.08}
 cell_color = 0x7a7a7a
 sram_color = 0x2858c8
 frame_color = 0xc8c8c8
 pin_color = 0xff2020
+highlight_colors = [0xff20d0, 0xffff00]
+if len(args.highlight) > len(highlight_colors):
+    sys.exit("picture_routed: at most %d highlights" % len(highlight_colors))
 physical_only = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 
 
@@ -55,6 +62,8 @@ def read_def(def_file):
     config.special_routing_datatype = 10
     config.produce_labels = False
     config.produce_lef_labels = False
+    if args.highlight:
+        config.instance_property_name = "name"
     layout = db.Layout()
     layout.read(os.path.abspath(def_file), options)
     unknown = sorted(cell.name for cell in layout.each_cell() if cell.bbox().empty())
@@ -106,6 +115,9 @@ print("read in %.1f s" % (time.time() - start))
 
 # RASTER
 die = top.bbox()
+if args.window:
+    corners = [float(value) / layout.dbu for value in args.window.split(",")]
+    die = db.Box(*[round(value) for value in corners])
 step = -(-die.width() // args.width)
 columns = args.width
 rows = -(-die.height() // step)
@@ -150,6 +162,22 @@ for name in ("M4", "M5", "M6", "M7", "M8", "M9"):
         if index is not None:
             region += db.Region(top.shapes(index))
 signal_pins = raster(pins - supplies) > 0
+
+# HIGHLIGHTS
+# Instances are matched by their DEF names at any depth, so a partition's own cells count at the top.
+highlight_patterns = [re.compile(pattern) for pattern in args.highlight]
+highlight_regions = [db.Region() for pattern in highlight_patterns]
+instances = top.begin_instances_rec_touching(die)
+while highlight_patterns and not instances.at_end():
+    name = instances.current_inst_element().inst().property("name")
+    for pattern, region in zip(highlight_patterns, highlight_regions):
+        if name and pattern.search(name):
+            place = instances.trans() * instances.inst_trans()
+            region.insert(instances.inst_cell().bbox(outline_layer).transformed(place))
+    instances.next()
+for pattern, region in zip(args.highlight, highlight_regions):
+    print("highlight %s: %d instances" % (pattern, region.count()))
+highlights = [raster(region.merged()) > 0 for region in highlight_regions]
 print("rasterized in %.1f s" % (time.time() - start))
 
 
@@ -172,18 +200,22 @@ def paint(image, amount, color, opacity=1.0):
 
 image = smooth(share["OUTLINE"])[..., None] * rgb(cell_color)
 for name, color in signal_layers:
-    image = paint(image, smooth(share[name]) / full_layer_share, color, signal_opacity)
+    image = paint(image, smooth(share[name]) / full_layer_share, color, args.signal_opacity)
 image = paint(image, share["SRAM"], sram_color, 0.85)
 for name, opacity in strap_opacity.items():
     image = paint(image, share[name + ".SPNET"], 0xffffff, opacity)
 image = paint(image, frame_edges, frame_color)
 image = paint(image, signal_pins, pin_color)
+for highlight, color in zip(highlights, highlight_colors):
+    image = paint(image, highlight, color)
 
 # PALETTE
 # A handful of colours keeps the file small: k-means with a fixed seed, so that the same layout
-# gives the same file. The frame and pin colours are kept as they are, since few pixels carry them.
+# gives the same file. The frame, pin and highlight colours are kept as they are, since few pixels
+# carry them.
 pixels = np.clip(image, 0, 1).reshape(-1, 3) * 255
-fixed = np.array([rgb(frame_color), rgb(pin_color)]) * 255
+fixed_colors = [frame_color, pin_color] + highlight_colors[:len(highlights)]
+fixed = np.array([rgb(color) for color in fixed_colors]) * 255
 generator = np.random.default_rng(1)
 sample = pixels[generator.choice(len(pixels), min(len(pixels), 40000), replace=False)]
 palette = np.vstack([fixed, sample[generator.choice(len(sample), args.colors - len(fixed), replace=False)]])
