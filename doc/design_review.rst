@@ -163,3 +163,67 @@ test or run.
      - signoff/pending lists rule M4.W.3 for the ECO's configuration with the same tool reason, and
        ``make eco-check-top-drc-markers`` reads the ECO's markers over the SRAM stand-ins.
      - The ECO's whole sign-off run and ``make eco-check-top-drc-markers``.
+
+Release 1.2 plan
+----------------
+
+The plan of release 1.2, a new layout of every level as the base of later metal-only changes, was reviewed in the same
+way, with the requirements, the whole plan and the released design's documents and scripts. One major and four minor
+findings were shown. Each has a test or run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 30 30 28
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - 21
+     - major
+     - The base is not pinned. Routed databases are rebuilt, not stored, and the router's result depends on its thread
+       count (release 1.1's ECO stage placed cells and fill differently at five and six threads). A later metal-only
+       change rebuilt at another count or tool version starts from other places, and its [frozen] base_layers check,
+       which compares only with that rebuilt start, passes while the masks no longer fit the released base.
+     - The layout's thread count is pinned (``LAYOUT_THREADS``) and held in every stage's stamp. Each level's final
+       layout has a committed fingerprint (doc/fingerprint_LEVEL.txt: every instance's master, place and orientation,
+       fill, decap and taps included, with the thread count and tool versions), and ``make check-fingerprint-all``
+       holds a rebuilt level to it. The metal-only trial depends on it.
+     - The committed fingerprints, ``make check-fingerprint-all`` in make signoff, and the trial in which a level
+       rebuilt at four threads is refused (runs/fingerprint_trial.rst).
+   * - 22
+     - minor
+     - About 1% of the top's 3,600 own cells gives four islands, while its logic lies along thin regions some 330 um and
+       170 um long, which need many more for 25 um of reach. The spare check then fails the share or the distance.
+     - The top's islands are sized by the distance rule alone, on 30 um squares wherever the top has logic or free rows,
+       and the share that results is stated. 1% holds for the tiles and the merger.
+     - ``make check-spares-all`` on every level's final layout (share, distance, grid), and its fault trial with an
+       island taken out.
+   * - 23
+     - minor
+     - The floorplan check sums every non-block instance as utilization, fill, decap and taps included, so on a
+       partition's final layout it reads close to 100% against the tile's 61.5 to 72% and the merger's 55.5 to 66%.
+     - On a final layout the utilization leaves out fill, decap and taps. ``make check-floorplan-final-all`` runs the
+       floorplan and scan rules on the final DEFs, beside ``make check-floorplan-all`` on the placed ones.
+     - Both targets at every level in make signoff; the top's release 1.0 final DEF fails its chain-end rule there
+       (21.5 um), which shows the rule reading final layouts.
+   * - 24
+     - minor
+     - The island mix named a multiplexer, which the kit does not have, and the tie rule ("every input tied, no output on
+       a net") fails every spare flop in a chain, whose clock, scan input and enable are connected and whose output
+       drives the next link. The spare flops also add clock power, while the tile's own power was 85.6 mW against the
+       86.6 mW that its budget allows.
+     - AO22 and AOI22 (with an inverter) stand in for a multiplexer. Spare flops have their own rule: data input tied,
+       clock from the tree, scan input and enable connected, output to its chain link only, never a chain end. The
+       tile's power is read again with its spares on the tree.
+     - ``make check-spares-all`` by kind and rule, the scan shift through every chain, and the tile's sign-off power
+       and the top's IR drop at the partitions' power budgets (runs/release_1.2_layout.rst).
+   * - 25
+     - minor
+     - The plan let the mask move into the reorder stage with the bit's next value, but the ingest-to-feed path crosses
+       about 340 um from the south strip with +109 ps at SS, and the bit's next value from the packet decoder to about
+       320 gate inputs at the centre already missed by 16 ps with a single load in release 1.1's trials.
+     - The gates stay after the tile registers, inside the top's share into the tiles.
+     - The top's sign-off timing, ``make check-budgets`` (the top's share into the tiles at SS and FF), and bench run
+       ``mask`` with a write just before an sof.

@@ -104,10 +104,11 @@ Control registers (target 0)
 Address  Name         Access   Reset        Bits
 ======== ============ ======== ============ ========================================================
 0        thresholds   rw       0x0001_0004  9:0 seed threshold, 25:16 neighbour threshold, 31 ``mask_enable``
-                                            (release 1.1), others 0
+                                            (from release 1.1), others 0
 1        status       r, w1c   0            0 framing, 1 packet, 2 seed overflow,
                                             4 supercluster overflow, 5 sweep limit
-2        identity     r        0x5CB0_02RR  31:16 ``5CB0``, 15:8 revision (1 in release 1.0, 2 in release 1.1), 7:0 R
+2        identity     r        0x5CB0_03RR  31:16 ``5CB0``, 15:8 revision (1 in release 1.0, 2 in release 1.1,
+                                            3 in release 1.2), 7:0 R
 3        events       r        0            complete events accepted since reset, modulo 2^32
 ======== ============ ======== ============ ========================================================
 

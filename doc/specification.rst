@@ -193,11 +193,11 @@ register holds the sticky flags, which also drive the ``sb_`` outputs, and a wri
 Masked towers
 ~~~~~~~~~~~~~
 
-Release 1.1 (revision 2 in the identity register) lets the block leave out towers that the link layer knows to be bad,
-such as a dead or noisy channel. The link layer marks such a tower with flag bit 15, the highest of the six flags. Bit
-31 of the thresholds register is ``mask_enable``. With it set, every tower whose bit 15 is set reaches its tile with
-ET[9:0] zero and its flags as received, so seeding, growth, the halo ET rounds and accumulation all take it as a tower
-of zero ET. With it clear, the block behaves exactly as release 1.0. The tiles and the merger are those of release 1.0.
+The block can leave out towers that the link layer knows to be bad, such as a dead or noisy channel. The link layer
+marks such a tower with flag bit 15, the highest of the six flags. Bit 31 of the thresholds register is
+``mask_enable``. With it set, every tower whose bit 15 is set reaches its tile with ET[9:0] zero and its flags as
+received, so seeding, growth, the halo ET rounds and accumulation all take it as a tower of zero ET. With it clear, the
+block behaves exactly as release 1.0. The tiles and the merger do not take part.
 
 A write of ``mask_enable`` follows the rule of a threshold write: it is seen by every event whose sof follows the
 packet, from word 0 on, and by no event before it. This holds also when the write's last payload word is at the pins in
@@ -207,9 +207,11 @@ registers). The mask gates therefore sit between the tile registers and the tile
 written when word 0 passes, and not in the reorder stage, which word 0 has already left. A reset clears
 ``mask_enable`` with the thresholds.
 
-The change is made as an ECO on release 1.0's routed top (doc/release_1.1.rst): 32 towers a cycle, eight for each tile,
-each with a NAND of ``mask_enable`` and bit 15 and ten AND gates on its ET bits, in the top's share of the path into the
-tiles.
+Release 1.1 added the mask as an ECO on release 1.0's routed top (doc/release_1.1.rst). From release 1.2 it is part of
+the RTL: 32 towers a cycle, eight for each tile, each with a NAND of ``mask_enable`` and bit 15 and ten AND gates on
+its ET bits, in the top's share of the path into the tiles (367 of its 400 ps at SS in release 1.1). The reorder stage
+with the bit's next value would save those gates but not the 16 ps that a single-load version of that control path
+missed by in release 1.1's trials, so the gates stay after the tile registers.
 
 Framing and errors
 ------------------
@@ -471,7 +473,7 @@ Every flop is a scan flop. Flops are swapped after the floorplan and stitched by
 level, in chains of at most 400 flops that never cross a partition boundary. Each partition's chains end at its own
 ``scan_in`` and ``scan_out`` ports, which the top wires to its own ports. The first synthesis gave about 20,000 flops in a
 tile, 11,800 in the merger and 1,400 in the top's own logic, so a tile has 56 chains, the merger 36 and the top's own
-logic 8, and the top has 268 of each.
+logic 8, and the top has 268 of each. The spare flops of release 1.2 add to them (Spare cells and revision).
 
 ``scan_en`` is held at 0 by case analysis in ``func``. In ``shift`` it is left free and timed from its 3.0 ns input delay at
 10 ns, so its buffer tree has setup and hold checks to every scan flop and clock gate. The test controller must leave at
@@ -480,9 +482,45 @@ meets the 350 ps sideband budget there, so each chain ends at a flop next to its
 so the setup of the top's ``scan_in`` paths is not timed there and their hold is. The final netlist's equivalence with
 the RTL, which never reads ``scan_in``, under ``scan_en`` low proves that no state depends on them in that mode.
 
+Spare cells and revision
+------------------------
+
+Every level carries spare cells, so that a later fix can be made on the metal layers alone. They sit in islands on a
+grid of squares over the standard-cell area, placed after global placement and legalized with the rest. An island
+holds two inverters (x1, x3), two buffers (x2, x4), a two-input NAND, NOR, AND, OR and XOR, an AO22, an AOI22 and an
+OAI22 (the kit has no multiplexer, and AO22 or AOI22 with an inverter serves as one), two scan flops and a tie cell of
+each value: 16 spares, with the island's own tie cell that holds their inputs low. Spare gates have every input tied and
+no net on their output, and they are kept from optimization. Spare flops have the data input tied, the clock from the
+tree, which balances them as sinks, and the scan input and enable connected, and their output drives only the next link
+of the level's chain, so a flop taken into use keeps full scan. A spare flop is never the first or last flop of a chain.
+
+The squares are sized by the distance rule, every logic cell within 25 um of an island (a square's centre is at most
+0.71 of its diagonal pitch from its corners), and in the partitions also by the share, about 1% of the cells. A square
+gets an island where it holds logic at global placement or has at least 2% of its area free of blocks.
+
+======================= ====================== ========= ============================================================
+Level                   Squares (um)           Islands   Spares
+======================= ====================== ========= ============================================================
+cluster_tile            7 x 8 of 21.6 x 19.0   56        896, 112 of them flops
+cluster_merger          12 x 2 of 22.0 x 23.2  24        384, 48 of them flops
+supercluster_builder    11 x 13 of 29.4 x 30.2 53        848, 106 of them flops; the top's logic lies along thin
+                                                         regions (the south strip, the central column channel, the
+                                                         centre crossing and the channel above the merger)
+======================= ====================== ========= ============================================================
+
+The spare flops lengthen the chains: a tile's 22,233 flops fill its 56 chains with 397 or 398 each, the merger's 36
+chains hold 331 or 332 and the top's own 8 chains 183, all within 400, so the chain counts and the top's scan ports stay.
+
+The identity register's revision field (bits 15:8) comes from tie cells, one pair for each bit: the cell of the bit's
+value drives the readback logic and a cell of the other value stands unconnected beside it. Both are kept by
+synthesis and layout and placed next to the readback gate. A later metal-only change sets any revision by moving each
+changed bit's connection from one cell of its pair to the other. Release 1.2 reads revision 3.
+
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``d7de3d7``, the last change to rtl/, after which the whole sign-off runs of every level
-passed their bench, coverage, mutant, RTL and equivalence checks. A later RTL change needs a reason from a report, a
-review or a failing test, written in its commit.
+The RTL was frozen at commit ``d7de3d7``, after which the whole sign-off runs of every level passed their bench,
+coverage, mutant, RTL and equivalence checks. Release 1.2 changes it once, at commit ``81fe9d3``: the masked towers of
+release 1.1 move from the ECO's patch into the RTL, and the revision, now 3, comes from kept tie cells. The partitions'
+own files do not change. A later RTL change needs a reason from a report, a review or a failing test, written in its
+commit.
