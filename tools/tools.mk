@@ -22,10 +22,6 @@ synth_lint_command = $(SYNTH_EXE) lint --top $(1) $(addprefix --ours ,$(2)) --th
 PNR_EXE := /usr/local/bin/laypnr
 PNR_VERSION := $(shell $(PNR_EXE) -version 2>/dev/null)
 
-# Options of the router's own for an ECO's timing repair: -skip_cell_moves keeps every placed cell and the clock
-# tree where they stand (the repair otherwise moves cells off the supply rails that sag most).
-export ECO_REPAIR_OPTIONS := -skip_cell_moves
-
 # SIMULATION
 SIM_EXE := poppy
 SIM_VERSION := $(shell $(SIM_EXE) --version 2>/dev/null)
