@@ -55,9 +55,14 @@ Run   Level                Netlist      Change                           Stage  
 41    supercluster_builder \-           no setup repair                  eco          \- / -196.1       \-                 +14.1      none          0     327.78 x 396.90 um
 42    supercluster_builder \-           setup margin 50 ps               eco          \- / +41.8        \- / 0             +14.1      none          0     327.78 x 396.90 um
 43    supercluster_builder \-           no down-sizing, no cell moves    eco          \- / +45.1        \- / 0             +14.1      none          0     327.78 x 396.90 um
+44    all three            8aa71a400cf9 spare islands, revision ties     final        \-                \-                 \-         none          0     as run 36
+45    supercluster_builder b4658bd6c4c7 ties kept, islands on free rows  final        \- / +59.8        \- / 0             +13.2      none          0     327.78 x 396.90 um
+46    all three            8aa71a400cf9 finer partition islands, FF      final        \- / +20.3        \- / 0             +9.4       none          0     as run 36
+                                        share mend
 ===== ==================== ============ ================================ ============ ================= ================== ========== ============= ===== ==========================
 
-Runs 37 to 43 are the trials of the masked-tower ECO on release 1.0's routed top (runs/eco_tower_mask.rst); their
+Runs 44 to 46 are the layouts of release 1.2 (runs/release_1.2_layout.rst): Netlist is the tile's, and slack and
+hold are the worst level's. Runs 37 to 43 are the trials of the masked-tower ECO on release 1.0's routed top (runs/eco_tower_mask.rst); their
 slack is on the ECO's extracted layout and their hold at FF. Runs 29, 26 and 31 are the layouts of commit ``1f62c3f``. Run 36 is the trial of the clock trees' leaf aim of 37.5 ps
 with the merger's 25 ps hold assumption on ``cfg_`` and ``rst_n`` (commit ``b0bbab7``); its final DEFs are byte for byte
 those of make signoff run 3 (runs/signoff_release.rst). Runs 32 to 35 are trials of the budget and slew changes in a build
