@@ -7,9 +7,10 @@ calibrated superclusters on a 64-bit stream at the same edge. It is one hard mac
 four hardened tiles (cluster_tile) and a hardened merger (cluster_merger). It is handed over as the views that
 ``make handoff`` writes (below), the pin order in doc/pin_order_supercluster_builder.tsv and the budget tables below.
 
-This is release 1.1 (commit ``bde1174``, doc/release_1.1.rst): the top of the masked-tower ECO with the partitions of
-release 1.0. Figures are from ``make signoff`` run 5 of runs/signoff_release.rst, a clean checkout of release 1.1, and
-from the own checks that it ran, unless a section names another run. The top's figures are those of release 1.1's top.
+This is release 1.2 (commit ``c0a0c83``, doc/release_1.2.rst): every level laid out again with spare cells and a
+revision that a metal-only change can set. Its function is release 1.1's with revision 3. Figures are from ``make
+signoff`` run 6 of runs/signoff_release.rst, a clean checkout of release 1.2, and from the own checks that it ran,
+unless a section names another run.
 
 Outline and partitions
 ----------------------
@@ -60,8 +61,8 @@ The root is the ``clk`` pin in the middle of the south edge. The top's tree runs
 the top's own registers and the merger near the root, and reaches the four tile clock pins at the centre of the
 block on mirror-symmetric branches. Each partition's clock pin drives its own tree, and the tile's SRAM clock pins hang
 on its register tree. The clock-path slew is limited to 80 ps at every corner (specification, Clock-path slew), and the
-trees are built aiming at 37.5 ps on their leaves. The worst pins of run 5 read 56.4 ps (tile), 42.6 ps (merger) and
-67.5 ps (top, on its trunk) at SS (``make check-clock-slew-all``).
+trees are built aiming at 37.5 ps on their leaves. The worst pins of run 6 read 60.9 ps (tile), 50.9 ps (merger) and
+55.3 ps (top, at its root buffer) at SS (``make check-clock-slew-all``).
 
 The budgets and the flat run's figures are in the clock latency table below. Insertion is at most 650 ps to every flop
 and SRAM clock pin, and the skew limits are 60 ps in a partition and 120 ps across the hierarchy at the partition port
@@ -187,37 +188,74 @@ The 3% static IR-drop limit is shared as 2.0% at the top and 1.0% in each partit
 and 2 mW for the calibration SRAM. The stand-in SRAMs' Liberty gives 10.9 and 6.0 mW, which the partitions' own runs
 count in full. The top counts each partition at its power budget, 55 mW for a tile and 17 mW for the merger with their
 SRAMs at the assumed figures (signoff/supercluster_builder.toml). A tile meets its budget while its own run reads at
-most 86.6 mW, and the merger while its run reads at most 21.0 mW. The drops and powers of run 5 are:
+most 86.6 mW, and the merger while its run reads at most 21.0 mW. The drops and powers of run 6 are:
 
 =============== ========= =========== ================================================
 Level           Drop      Power       Notes
 =============== ========= =========== ================================================
-cluster_tile    0.91%     85.6 mW     SRAMs at Liberty; drop limit 1.0%, budget 86.6 mW
-cluster_merger  0.68%     19.7 mW     SRAMs at Liberty; drop limit 1.0%, budget 21.0 mW
-top             1.22%     241.8 mW    partitions at their budgets; drop limit 2.0%
+cluster_tile    0.75%     84.4 mW     SRAMs at Liberty; drop limit 1.0%, budget 86.6 mW
+cluster_merger  0.71%     19.9 mW     SRAMs at Liberty; drop limit 1.0%, budget 21.0 mW
+top             1.22%     242.3 mW    partitions at their budgets; drop limit 2.0%
 =============== ========= =========== ================================================
 
-Power is that of the workload case at TT. The tile's 85.6 mW leaves 1.0 mW of its budget.
+Power is that of the workload case at TT, with every spare flop on its level's clock tree. The tile's 84.4 mW leaves
+2.2 mW of its budget.
 
 Sign-off draws a partition's current at the middle of each of its pin shapes, not where its own straps meet them, so
 the top's figure is pessimistic near the partitions' centre lines.
 
-Release 1.1
------------
-
-Release 1.1 hands off the top of the masked-tower ECO (doc/release_1.1.rst) with the partitions of release 1.0, which
-are unchanged. The top keeps release 1.0's outline, pins, pin order and the place of every cell. Its netlist, GDS and
-SPEF are those of the ECO, and its timing differs only on the paths that the ECO touched. Two registers change:
+Registers by release
+--------------------
 
 =========================== ================================================================================
-Register                    Change in release 1.1
+Register                    Change
 =========================== ================================================================================
-thresholds (address 0)      bit 31 is ``mask_enable``, read and write, reset 0: with it set, every tower whose
-                            flag bit 15 is set reaches its tile with ET zero
-identity (address 2)        revision 2 in bits 15:8, so the register reads 0x5CB0_0202 at R = 2
+thresholds (address 0)      from release 1.1, bit 31 is ``mask_enable``, read and write, reset 0: with it set,
+                            every tower whose flag bit 15 is set reaches its tile with ET zero
+identity (address 2)        revision in bits 15:8: 1 in release 1.0, 2 in release 1.1, 3 in release 1.2, so
+                            release 1.2 reads 0x5CB0_0302 at R = 2
 =========================== ================================================================================
 
 Software tells the releases apart by the revision. Release 1.0 ignores a write of bit 31 and reads it back as 0.
+Releases 1.1 and 1.2 behave alike at every port and register but the revision.
+
+Metal-only changes
+------------------
+
+Release 1.2 is the base of later fixes on the metal layers alone, on wafers whose base layers are already made. Each
+level has islands of spare cells on a grid over its standard-cell area (specification, Spare cells and revision):
+
+=============== ======= ======= ============== ========================= ===============================
+Level           Islands Spares  Share          Farthest logic cell       Spare flops in chains
+=============== ======= ======= ============== ========================= ===============================
+cluster_tile    56      896     1.02%          14.4 um from an island    112, chains of 397 to 398
+cluster_merger  24      384     1.02%          15.9 um                   48, chains of 331 to 332
+top             53      848     11.1%          20.9 um                   106, chains of 183
+=============== ======= ======= ============== ========================= ===============================
+
+An island holds INVx1, INVx3, BUFx2, BUFx4, NAND2x1, NOR2x1, AND2x2, OR2x2, XOR2x2, AO22x1, AOI22x1 and OAI22x1
+(RVT), a TIEHIx1 and a TIELOx1, and two SDFHx1 scan flops, and its own TIELOx1 holds every spare input and the flops'
+data inputs low. A change uses them like this:
+
+- A gate is taken into use by moving its inputs from the island's tie net to the signals and putting its output on
+  a net. Its place, and every other cell's, stays. A multiplexer is an AO22 with one of the island's inverters, or an
+  AOI22 with an inverter after it.
+- A spare flop already has its clock from the tree, where it was balanced as a sink, and its scan input, enable and
+  output in its chain. Taking it into use moves only its data input and adds loads to its output, so the chain and
+  full scan stay. Repair sized three spare flops to SDFHx2 (the spare tables give each master).
+- The revision's tie cells stand in pairs beside the readback gates that the identity register's bits 15:8 drive.
+  A new revision moves each changed bit's gate input to the other cell of its pair over a wire of under 1 um. The
+  trial in runs/revision_4.rst does this for revision 4 with eco/revision_4/metal.tcl, which is the start of the next
+  change's script.
+- The change is a scripted stage on the released routed database, which make rebuilds from the release commit. It
+  must depend on ``make check-fingerprint-all``, which holds each rebuilt level to its committed fingerprint
+  (doc/fingerprint_LEVEL.txt: every instance's master, place and orientation, fill, decap and taps included) and to
+  the release's build settings, the router at six threads (``LAYOUT_THREADS``) and the tool versions in the
+  fingerprint. A start built at another thread count is refused (runs/fingerprint_trial.rst). Its sign-off
+  configuration runs [frozen] with ``base_layers`` kept against the release's final DEF.
+
+The hand-off of each level holds its spare table (LEVEL_spares.tsv: level, instance, master, place and orientation of
+every spare cell and, at the top, of every revision tie cell) and its fingerprint.
 
 Reset and start-up
 ------------------
@@ -235,14 +273,15 @@ Every flop is a scan flop, and every chain stays inside its level:
 =============== ======== ============== ================================================================
 Level           Chains   Flops a chain  Ports
 =============== ======== ============== ================================================================
-cluster_tile    56       395 to 396     ``scan_in[55:0]``, ``scan_out[55:0]`` on the north edge
-cluster_merger  36       330 to 331     ``scan_in[35:0]``, ``scan_out[35:0]`` at the east end of the south edge
-top's own       8        169 to 171     among the top's ``scan_in[267:0]`` and ``scan_out[267:0]``
+cluster_tile    56       397 to 398     ``scan_in[55:0]``, ``scan_out[55:0]`` on the north edge
+cluster_merger  36       331 to 332     ``scan_in[35:0]``, ``scan_out[35:0]`` at the east end of the south edge
+top's own       8        183            among the top's ``scan_in[267:0]`` and ``scan_out[267:0]``
 =============== ======== ============== ================================================================
 
-The top wires every partition chain straight to a pair of its own ports, so the top has 268 chains of at most 396
-flops. ASAP7's scan flop has only an inverting output, so a chain may invert, and ``make check-scan-shift-all`` shifts
-through every chain of each placed netlist. ``scan_en`` is held at 0 in ``func`` and timed in ``shift`` at 10 ns.
+The chains hold the spare flops too. The top wires every partition chain straight to a pair of its own ports, so the
+top has 268 chains of at most 398 flops. ASAP7's scan flop has only an inverting output, so a chain may invert, and
+``make check-scan-shift-all`` shifts through every chain of each final netlist. ``scan_en`` is held at 0 in ``func``
+and timed in ``shift`` at 10 ns.
 
 SRAM stand-ins
 --------------
@@ -262,7 +301,8 @@ each file's sha256 and the commit it was built from, and
 
 - for a partition, its LEF and its Liberty at SS, TT and FF from the routed layout, each written in a session of its
   own corner from the functional SDC without ``set_driving_cell``, and the SPEF of each corner;
-- for the top, its SPEF at SS, TT and FF and budgets.json.
+- for the top, its SPEF at SS, TT and FF and budgets.json;
+- for every level, its spare table and its fingerprint (Metal-only changes).
 
 The kit has one extraction rule set, so the SPEF of every corner carries the same wires. The SDC files source
 /opt/signoff/sdc.tcl, the sign-off command's helper, for ``at_mean_arrival``. None of these files is committed.
@@ -270,13 +310,9 @@ The kit has one extraction rule set, so the SPEF of every corner carries the sam
 Open items
 ----------
 
-- The top's drc is open on rule M4.W.3, a ``tool:`` row in signoff/pending for release 1.0's top and for release 1.1's:
-  at the top the deck reads inside the tiles' SRAM stand-ins, which have no layout, so the grid's via pads on their
-  96 nm M4 rails stand alone (914 markers in each whole run, every one over an SRAM stand-in). At the tile, where
-  sign-off takes the stand-in as its LEF pins, drc passes. ``make check-top-drc-markers`` and
-  ``make eco-check-top-drc-markers`` stand in. The top's sign-off verdict is therefore SIGNOFF OPEN, and the top is
-  not signed off.
-- On release 1.1's final DEF the floorplan rules find the last flop of the top's chain 2 21.5 um from its
-  ``scan_out`` pin, against the project's 20 um rule, as on release 1.0's. ``scan_out[2]`` meets its budget in both
-  modes.
+- The top's drc is open on rule M4.W.3, a ``tool:`` row in signoff/pending: at the top the deck reads inside the
+  tiles' SRAM stand-ins, which have no layout, so the grid's via pads on their 96 nm M4 rails stand alone (900
+  markers in the whole run, every one over an SRAM stand-in). At the tile, where sign-off takes the stand-in as its
+  LEF pins, drc passes. ``make check-top-drc-markers`` stands in. The top's sign-off verdict is therefore SIGNOFF
+  OPEN, and the top is not signed off.
 - The SRAMs are stand-ins with a typical view only (above).
