@@ -64,7 +64,9 @@ on its register tree. The clock-path slew is limited to 80 ps at every corner (s
 trees are built aiming at 37.5 ps on their leaves. The worst pins of run 6 read 60.9 ps (tile), 50.9 ps (merger) and
 55.3 ps (top, at its root buffer) at SS (``make check-clock-slew-all``).
 
-The budgets and the flat run's figures are in the clock latency table below. Insertion is at most 650 ps to every flop
+The budgets and the flat run's figures are in the clock latency table below. The top's own registers arrive at 412.9
+ps at SS, 37.1 ps ahead of the 450 ps target and outside the 25 ps that the specification allows around it (Open
+items). The partitions' means lie within it. Insertion is at most 650 ps to every flop
 and SRAM clock pin, and the skew limits are 60 ps in a partition and 120 ps across the hierarchy at the partition port
 registers.
 
@@ -97,20 +99,20 @@ anywhere in its range, the target plus or minus the distance allowed, and a meas
 from the target. The stated spread is the largest distance of a sink from the level's mean. The measured one is the
 flat run's skew, the latest sink less the earliest, which is at least that distance and at most twice it.
 
-==================== ============= =============== =================== =============== ====================
-Level                Instance      SS stated (ps)  SS measured (ps)    FF stated (ps)  FF measured (ps)
-==================== ============= =============== =================== =============== ====================
-cluster_tile         u_tile_0      425 to 475 / 25 443.8 (-6.2) / 30.0 275 to 325 / 25 293.8 (-6.2) / 18.9
-cluster_tile         u_tile_1      425 to 475 / 25 443.8 (-6.2) / 30.0 275 to 325 / 25 293.8 (-6.2) / 18.9
-cluster_tile         u_tile_2      425 to 475 / 25 443.8 (-6.2) / 30.0 275 to 325 / 25 293.8 (-6.2) / 18.9
-cluster_tile         u_tile_3      425 to 475 / 25 443.7 (-6.3) / 30.0 275 to 325 / 25 293.7 (-6.3) / 18.9
-cluster_merger       u_merger      425 to 475 / 25 455.1 (+5.1) / 20.9 275 to 325 / 25 302.2 (+2.2) / 17.3
-supercluster_builder own registers 425 to 475 / 25 442.5 (-7.5) / 23.6 275 to 325 / 25 286.4 (-13.6) / 20.6
-==================== ============= =============== =================== =============== ====================
+==================== ============= =============== ==================== =============== ====================
+Level                Instance      SS stated (ps)  SS measured (ps)     FF stated (ps)  FF measured (ps)
+==================== ============= =============== ==================== =============== ====================
+cluster_tile         u_tile_0      425 to 475 / 25 438.1 (-11.9) / 24.3 275 to 325 / 25 289.4 (-10.6) / 18.1
+cluster_tile         u_tile_1      425 to 475 / 25 438.4 (-11.6) / 24.3 275 to 325 / 25 289.6 (-10.4) / 18.1
+cluster_tile         u_tile_2      425 to 475 / 25 438.0 (-12.0) / 24.3 275 to 325 / 25 289.5 (-10.5) / 18.1
+cluster_tile         u_tile_3      425 to 475 / 25 437.9 (-12.1) / 24.3 275 to 325 / 25 289.4 (-10.6) / 18.1
+cluster_merger       u_merger      425 to 475 / 25 433.2 (-16.8) / 18.9 275 to 325 / 25 284.2 (-15.8) / 15.1
+supercluster_builder own registers 425 to 475 / 25 412.9 (-37.1) / 21.7 275 to 325 / 25 268.0 (-32.0) / 20.3
+==================== ============= =============== ==================== =============== ====================
 
 The partitions' own insertion from their clock pins is stated as at most 250 ps at SS and at most 170 ps at FF. At SS
 it is measured as the mean arrival at a partition's sinks from its clock pin, in the session that writes its routed SS
-timing view: cluster_tile 219.5 ps, cluster_merger 146.6 ps. It is not measured at FF. The measured figures are those
+timing view: cluster_tile 223.1 ps, cluster_merger 148.2 ps. It is not measured at FF. The measured figures are those
 of ``func``. Those of ``shift`` are the same.
 
 Partition port budgets
@@ -148,24 +150,24 @@ of none is no bound, and a dash is a figure that the check does not measure.
 ============== ===== ========= ========= ========= ========= ========= =========== ==========
 Class          Mode  Max bound Max at SS Min bound Min at SS Min at FF Setup slack Hold slack
 ============== ===== ========= ========= ========= ========= ========= =========== ==========
-eta            func  128       3.3       -5        0.2       0.1       233.8       71.5
-phi            func  128       1.0       -5        0.1       0.2       225.5       71.4
-diag           func  128       62.8      -5        1.4       1.5       212.2       83.9
-tile_to_merger func  218       192.9     20        61.1      40.0      120.1       127.2
-top_to_tile    func  400       366.5     30        98.5      42.4      81.1        56.3
-top_to_merger  func  400       246.5     25        80.4      29.3      242.7       43.7
-merger_to_top  func  360       73.3      -10       10.0      14.0      367.9       48.5
-scan_in        func  none      -         0         53.5      16.2      -           18.0
-scan_out       func  170       137.9     0         69.6      49.3      66.2        56.6
-eta            shift 2000      3.3       -30       0.2       0.1       9540.8      71.5
-phi            shift 2000      1.0       -30       0.1       0.2       9532.5      71.4
-diag           shift 2000      62.8      -30       1.4       1.5       9519.2      83.9
-tile_to_merger shift 2000      192.9     -30       61.1      40.0      9427.1      127.2
-top_to_tile    shift 6000      366.5     0         98.5      42.4      9388.1      56.3
-top_to_merger  shift 6000      246.5     0         80.4      29.3      9549.7      43.7
-merger_to_top  shift 5900      73.3      -10       10.0      14.0      9674.9      48.5
-scan_in        shift 6000      4027.6    0         53.5      16.2      5359.5      18.0
-scan_out       shift 3000      137.9     0         69.6      49.3      6723.2      56.6
+eta            func  128       3.4       -5        0.1       0.2       227.1       76.9
+phi            func  128       1.2       -5        -0.1      0.1       224.3       73.9
+diag           func  128       8.7       -5        1.3       1.5       227.9       94.2
+tile_to_merger func  218       213.2     20        77.1      51.3      129.7       136.3
+top_to_tile    func  400       299.3     30        83.3      32.1      117.3       47.4
+top_to_merger  func  400       345.6     25        73.4      31.5      149.0       49.3
+merger_to_top  func  360       110.9     -10       9.7       6.3       307.3       50.6
+scan_in        func  none      -         0         47.5      16.3      -           34.4
+scan_out       func  170       139.0     0         55.9      34.3      79.6        22.8
+eta            shift 2000      3.4       -30       0.1       0.2       9534.1      76.9
+phi            shift 2000      1.2       -30       -0.1      0.1       9531.3      73.9
+diag           shift 2000      8.7       -30       1.3       1.5       9534.9      94.2
+tile_to_merger shift 2000      213.2     -30       77.1      51.3      9436.7      136.3
+top_to_tile    shift 6000      299.3     0         83.3      32.1      9424.3      47.4
+top_to_merger  shift 6000      345.6     0         73.4      31.5      9456.0      49.3
+merger_to_top  shift 5900      110.9     -10       9.7       6.3       9614.3      50.6
+scan_in        shift 6000      3939.2    0         47.5      16.3      5258.7      34.4
+scan_out       shift 3000      139.0     0         55.9      34.3      6736.6      22.8
 ============== ===== ========= ========= ========= ========= ========= =========== ==========
 
 In ``shift`` the scan enable is timed from its 3.0 ns input delay. The test controller must leave at least one 10 ns
@@ -316,3 +318,9 @@ Open items
   LEF pins, drc passes. ``make check-top-drc-markers`` stands in. The top's sign-off verdict is therefore SIGNOFF
   OPEN, and the top is not signed off.
 - The SRAMs are stand-ins with a typical view only (above).
+- The top's own registers' mean clock arrival at SS is 412.9 ps, against the specification's target of 450 ps with 25
+  ps allowed (425 to 475 ps). The partitions' means, 433.2 to 438.4 ps, lie within it. The target serves the skew
+  between port registers, which is 40.4 ps against its 120 ps limit, and every flat setup and hold check passes at SS
+  and FF. At the clock tree stage the top's mean read 439.1 ps on estimated wires and fell to 412.9 ps on the
+  extracted ones, against 452.8 and 442.1 ps in release 1.1, so the tree's estimate misses by 26 ps where it missed by
+  11. The cause was not found and the tree was not changed for this release.

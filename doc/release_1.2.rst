@@ -63,8 +63,10 @@ Hold, sign-off, SS and FF         no negative slack         tile +11.0, merger +
 Flat setup and hold, SS and FF    no negative slack         no endpoint misses
 Insertion                         at most 650 ps            453.9 ps (flat, SS)
 Skew in a partition, across       60 ps, 120 ps             tile 24.3, merger 18.9 ps; 40.4 ps at the port registers
+Mean clock arrivals (spec.)       450 +/- 25 ps at SS       partitions 433.2 to 438.4 ps; top's own registers 412.9 ps
+                                                            (a miss, Open items)
 Clock-path slew                   80 ps                     60.9, 50.9, 55.3 ps at SS
-Top's share into the tiles        400 ps at SS, 30 at FF    279.4 ps at SS, at least 32.1 ps at FF
+Top's share into the tiles        400 ps at SS, 30 at FF    299.3 ps at SS, at least 32.1 ps at FF
 Hold buffers                      under 7% of cell area     2.81%, 1.77%, 2.17%
 SLVT                              at most 35% of cells      6.6%, 8.9%, 28.1%
 Chains                            at most 400 flops         398, 332, 183
@@ -84,6 +86,11 @@ Open items
 
 - The top's drc on rule M4.W.3 (signoff/pending, a ``tool:`` row), as in releases 1.0 and 1.1.
 - The SRAMs are the kit's stand-ins with a typical timing view only, so the figures that rest on them are estimates.
+- The top's own registers' mean clock arrival at SS is 412.9 ps, 37.1 ps ahead of the 450 ps target and outside the
+  25 ps that the specification allows (release 1.1: 442.5 ps). The partitions lie within it (433.2 to 438.4 ps), the
+  skew between port registers is 40.4 ps against 120, and flat timing passes. The top's tree read 439.1 ps at the
+  clock tree stage on estimated wires, so the estimate missed the extracted figure by 26 ps against 11 in release 1.1.
+  The cause was not found in this release (doc/integration.rst, Open items).
 - Mutant survivors within the bars (tb/README.rst), the same as release 1.1's.
 - The fingerprint trial refused a start rebuilt at four threads on its recorded setting alone: its layouts came out
   byte for byte those at six (runs/fingerprint_trial.rst).

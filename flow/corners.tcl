@@ -168,9 +168,9 @@ proc report_hold_buffers {} {
 
 # SCAN CHAIN ENDS
 # Setup repair also moves cells, and it once took the last flop of the top's chain 2 to 21.5 um from its
-# scan_out pin, past the scan rule. Locked end flops could not be sized for the scan outputs' budgets, so an end flop that a repair
-# leaves too far from its port is put back where the stage found it and locked there instead. The end flops
-# are found from the scan ports, across buffers, delay cells and inverters.
+# scan_out pin, past the scan rule. Locked end flops could not be sized for the scan outputs' budgets, so an
+# end flop that a repair leaves too far from its port is put back where the stage found it and locked there
+# instead. The end flops are found from the scan ports, across buffers, delay cells and inverters.
 proc chain_end_flop {net direction} {
   set nets [list $net]
   set seen {}

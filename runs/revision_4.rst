@@ -41,7 +41,8 @@ Sign-off placement, routing       pass, 0 opens, 0 violations, 0 shorts
 Sign-off goals                    pass, 7 of 7: cells added, moved, removed 0, nets rerouted 6
 ================================= ==========================================================
 
-The sign-off figures come from ``signoff run signoff/supercluster_builder_revision_4.toml --only
-frozen,equiv,rtl,bench,placement,routing,goals`` (SIGNOFF PARTIAL, 7 passed) on the build of release 1.2's layout
-inputs. Not run on the trial: mutants, coverage, gate simulation, DRC, LVS, timing sign-off, power and IR drop. The
+The stage, the equivalence runs, the tests and ``make revision-signoff``, which runs ``signoff run
+signoff/supercluster_builder_revision_4.toml --only frozen,equiv,rtl,bench,placement,routing,goals`` (SIGNOFF PARTIAL,
+7 passed), ran in the build of make signoff run 6, the clean checkout of release 1.2, after its fingerprints had
+matched. The same ran first on the build of the release's layout inputs, with the same figures. Not run on the trial: mutants, coverage, gate simulation, DRC, LVS, timing sign-off, power and IR drop. The
 stage's thread count (four) is held in its stamp.

@@ -209,3 +209,50 @@ eco-check-floorplan-supercluster_builder         fail on scan_chain_ends alone, 
    SIGNOFF FAIL supercluster_builder_tower_mask (not signed off): 31 passed; failed: drc; not applicable: antenna, faults
 
 A release admits no pending row, so neither top can pass it while the M4.W.3 row is open.
+
+Run 6 (commit ``c0a0c83``, release 1.2)
+----------------------------------------
+
+``make -j 2 signoff THREADS=6``, then ``make handoff THREADS=6``, in a fresh clone of release 1.2 with an empty build
+folder and the layout at its pinned six threads. make signoff ended after 89 minutes with exit code 0, and make
+handoff with exit code 0::
+
+   SIGNOFF PASS cluster_merger: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cluster_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF OPEN supercluster_builder (not signed off): 30 passed; open: drc; not applicable: frozen, antenna, faults
+   fail rule/M4.W.3: 900 of 'M4 vertical width may not be an even integer multiple of its minimum width' ...
+   fingerprint: supercluster_builder equals doc/fingerprint_supercluster_builder.txt (56410 instances, ...)
+   handoff: supercluster_builder: 12 files in build/handoff/supercluster_builder
+
+Every record check passed against the figures of the build of the same layout inputs (runs/release_1.2_layout.rst),
+and every level's final layout equals its committed fingerprint, so the clean checkout rebuilt the base exactly. The
+top's manifest names commit ``c0a0c83`` with a clean working tree, and its pin order equals the committed table.
+
+================================================ =====================================================================
+Own check                                        Result
+================================================ =====================================================================
+check-floorplan-all, check-floorplan-final-all   every level passes on its placed and its final DEF; chain ends within
+                                                 20 um everywhere; utilization without fill 67.5% (tile), 59.9%
+                                                 (merger)
+check-reset-x                                    pass, 901 cycles from an unknown start, revision 3 read back
+check-exchange-latency                           pass: label latency 2, interval 324, latency 407 (workload with 3% of
+                                                 towers masked)
+check-scan-shift-all                             pass on the final netlists: 56 chains of 397 to 398 (tile), 36 of 331
+                                                 to 332 (merger), 8 of 183 (top), 0 wrong bits
+check-routed-all                                 pass at every level, SS and FF
+check-shares-all                                 hold buffers 2.81%, 1.77%, 2.17%; SLVT 6.6%, 8.9%, 28.1%
+check-flat-timing                                no misses at SS or FF in either mode; insertion at most 453.9 ps, skew
+                                                 40.4 ps at the port registers, 24.3 ps in a tile, 18.9 in the merger
+check-budgets                                    every class within its share; into the tiles at most 299.3 of 400 ps
+                                                 at SS and at least 32.1 of 30 ps at FF
+check-clock-slew-all                             worst 60.9 (tile), 50.9 (merger), 55.3 ps (top) at SS
+equiv-all                                        every level's final netlist equivalent to its RTL, spares in
+check-top-drc-markers                            pass: all 900 M4.W.3 markers over the 17 SRAM stand-ins
+check-event-count                                pass; its trial with bit 14 stuck fails on that bit alone
+check-spares-all, check-spares-fault             pass at every level; the merger's trial fails on the floating input
+                                                 and on the missing island, as it must
+check-fingerprint-all                            every level equals its committed fingerprint
+================================================ =====================================================================
+
+The partitions' whole runs read: tile setup +23.7 ps, hold +11.0 ps, 84.4 mW, IR drop 0.75%; merger setup +31.0 ps,
+hold +7.0 ps, 19.9 mW, IR drop 0.71%. The top: setup +60.0 ps, hold +13.2 ps, 242.3 mW, IR drop 1.22%.
