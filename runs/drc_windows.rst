@@ -16,7 +16,7 @@ Level           Draws (seed)          Windows read      Findings
 =============== ===================== ================= ============================================================
 cluster_tile    default, 2 to 6       167 of 256 (65%)  every draw clean: no marker outside the rules that stock
                                                         blocks break too
-cluster_merger  default, 2, 3, 5, 6  110 of 162 (68%)  every draw clean in the same way
+cluster_merger  default, 2, 3, 5, 6   110 of 162 (68%)  every draw clean in the same way
 top             default, 2, 3, 4      651 of 1320 (49%) only M4.W.3, every marker over an SRAM stand-in (914,
                                                         1106, 2044 and 1120 markers), as ``check_drc_markers.py``
                                                         found; every other rule clean
@@ -36,3 +36,25 @@ not done.
 
 Not run: the deck over every window of any die, and any draw on the ECO's final layout beyond its whole run's own
 sample.
+
+Release 1.2
+-----------
+
+After make signoff run 6 (a clean checkout of release 1.2, commit ``c0a0c83``) further draws ran on its final
+layouts in the same way, each with ``-j 2`` or ``-j 3`` and its own ``--out``, beside the ``--release`` runs:
+
+=============== ===================== ================= ============================================================
+Level           Draws (seed)          Windows read      Findings
+=============== ===================== ================= ============================================================
+cluster_tile    default, 2, 3, 4      139 of 256 (54%)  every draw clean: no marker outside the rules that stock
+                                                        blocks break too
+cluster_merger  default, 2, 3, 4      99 of 162 (61%)   every draw clean in the same way
+top             default, 2            425 of 1320 (32%) only M4.W.3, every marker over an SRAM stand-in (900 and
+                                                        1096 markers), as ``check_drc_markers.py`` found; every other
+                                                        rule clean
+=============== ===================== ================= ============================================================
+
+Each new draw of the tile added 39, 28 and 20 windows, of the merger 27, 20 and 16, and of the top 161. A draw of the
+tile took about 20 minutes, one of the merger about 11 and the top's 60. The spare islands add cells of kinds that the
+layouts already held, and no draw found a judged marker but M4.W.3 over the stand-ins. Draws with seed 5 at both
+partitions were stopped to give their cores to the ``--release`` runs, and are not counted.

@@ -256,3 +256,8 @@ check-fingerprint-all                            every level equals its committe
 
 The partitions' whole runs read: tile setup +23.7 ps, hold +11.0 ps, 84.4 mW, IR drop 0.75%; merger setup +31.0 ps,
 hold +7.0 ps, 19.9 mW, IR drop 0.71%. The top: setup +60.0 ps, hold +13.2 ps, 242.3 mW, IR drop 1.22%.
+
+``signoff run --release`` on this run's build gave::
+
+   SIGNOFF PASS cluster_merger: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cluster_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
