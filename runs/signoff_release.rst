@@ -261,3 +261,7 @@ hold +7.0 ps, 19.9 mW, IR drop 0.71%. The top: setup +60.0 ps, hold +13.2 ps, 24
 
    SIGNOFF PASS cluster_merger: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS cluster_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL supercluster_builder (not signed off): 30 passed; failed: drc; not applicable: frozen, antenna, faults
+
+A release admits no pending row, so the top can't pass it while the M4.W.3 row is open; its 900 markers are those of
+the whole run, every one over an SRAM stand-in.
