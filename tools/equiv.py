@@ -30,6 +30,8 @@ def parse_arguments():
     parser.add_argument("--remove-port", action="append", default=[])
     parser.add_argument("--hold", action="append", default=[], help="NAME=VALUE")
     parser.add_argument("--clock", action="append", default=[])
+    parser.add_argument("--reset", help="NAME=VALUE: both designs start from this input held for --reset-cycles ticks")
+    parser.add_argument("--reset-cycles", type=int, default=0)
     parser.add_argument("--budget", type=int, required=True)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--synth-exe", default="gatesyn")
@@ -165,6 +167,12 @@ def main():
     ]
     if holds:
         job.append("constants: {" + ", ".join(f"{name}: {value}" for name, value in holds.items()) + "}")
+    if args.reset:
+        name, value = args.reset.split("=")
+        if args.reset_cycles < 1:
+            fail("a reset needs --reset-cycles of at least 1")
+        job.append(f"reset: {{{name}: {value}}}")
+        job.append(f"reset_cycles: {args.reset_cycles}")
     with open(os.path.join(work, "job.yaml"), "w") as file:
         file.write("\n".join(job) + "\n")
 

@@ -51,4 +51,5 @@ EQUIV_CELL_LIBS = $(foreach vt,RVT LVT SLVT,$(addprefix $(EQUIV_LIB_DIR)/asap7sc
 equiv_command = python3 $(EQUIV_SCRIPT) --level $(1) --work $(2) --netlist $(3) --stages $(4) \
   $(addprefix --lib ,$(EQUIV_CELL_LIBS) $(foreach macro,$(5),$(EQUIV_LIB_DIR)/$(macro).lib)) $(addprefix --box ,$(6)) \
   $(addprefix --clock ,$(7)) $(addprefix --hold ,$(8)) $(addprefix --remove-port ,$(9)) \
+  $(if $(EQUIV_RESET),--reset $(EQUIV_RESET) --reset-cycles $(EQUIV_RESET_CYCLES)) \
   --budget $(EQUIV_BUDGET_S) --threads $(THREADS) --synth-exe $(SYNTH_EXE) --equiv-exe $(EQUIV_EXE) $(10)
