@@ -86,6 +86,25 @@ proc centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
 }
 
+# SPARES IN USE
+# A metal-only change lists the spares that it took into use. They are the level's logic from then on, and the
+# island rules below leave them out.
+set spares_in_use [dict create]
+if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
+  if {![file readable $::env(SPARES_USED)]} {
+    report "$level FAIL (no list of used spares $::env(SPARES_USED))"
+    exit 1
+  }
+  set list [open $::env(SPARES_USED)]
+  while {[gets $list line] >= 0} {
+    if {[llength $line]} {
+      dict set spares_in_use [lindex $line 0] $line
+    }
+  }
+  close $list
+}
+set used_found {}
+
 # CELLS
 # Fill, decap and tap cells and the blocks are not the level's cells. Every other instance is one, the spare
 # cells and their ties included.
@@ -102,12 +121,13 @@ foreach inst [$block getInsts] {
   }
   incr cells
   set name [$inst getName]
-  if {[regexp {^spare_([0-9]+)_(.+)$} $name -> island kind]} {
+  if {[dict exists $spares_in_use $name]} {
+    lappend used_found $name
+  } elseif {[regexp {^spare_([0-9]+)_(.+)$} $name -> island kind]} {
     set members($island,$kind) $inst
     lappend island_kinds($island) $kind
     continue
-  }
-  if {[string match spare_* $name]} {
+  } elseif {[string match spare_* $name]} {
     lappend stray $name
     continue
   }
@@ -115,6 +135,12 @@ foreach inst [$block getInsts] {
   lappend logic_cells $inst
   lappend logic_x $x
   lappend logic_y $y
+}
+set used_missing [lmap name [dict keys $spares_in_use] {expr {$name in $used_found ? [continue] : $name}}]
+report "spares in use: [llength $used_found] [lrange [lsort $used_found] 0 3]; listed but absent: [llength $used_missing] [lrange $used_missing 0 3]"
+if {[llength $used_missing]} {
+  report "$level FAIL ([llength $used_missing] spares in use not found)"
+  exit 1
 }
 set islands [lsort -integer [array names island_kinds]]
 if {[llength $islands] == 0} {
@@ -149,7 +175,7 @@ foreach island $islands {
       } elseif {$master ne $kind_master($kind)} {
         lappend wrong_masters "spare_${island}_$kind:$master"
       }
-    } else {
+    } elseif {![dict exists $spares_in_use spare_${island}_$kind]} {
       lappend absent $kind
     }
   }

@@ -2,7 +2,9 @@
 # Each level's views for the chip's top-level owner, taken from the final layouts as they stand. These targets
 # build no layout: a missing or stale view fails the run, and the layout targets must be run first. The fingerprint
 # and the spare-cell table are written from the final DEF by their own targets, which the hand-off runs first.
-HANDOFF_DIR = $(BUILD)/handoff
+HANDOFF_DIR ?= $(BUILD)/handoff
+# Further views of the top, such as a metal-only change's mask list, as --copy NAME=PATH
+HANDOFF_TOP_EXTRA ?=
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_NOTE_RC := Every corner's SPEF is extracted with the kit's one extraction rule set \
   ($(notdir $(LAYOUT_PLATFORM))/rcx_patterns.rules, a single model), so SS, TT and FF carry the same wires. Sign-off \
@@ -45,7 +47,7 @@ handoff_top_args = $(foreach corner,$(HANDOFF_CORNERS), \
     $(foreach p,cluster_tile cluster_merger,--needs $(call handoff_routed,$(p))_$(corner).lib)) \
   $(foreach p,cluster_tile cluster_merger, \
     --made-from $(call handoff_final,supercluster_builder).gds=$(call handoff_final,$(p)).gds) \
-  --committed-pin-order $(PIN_ORDER_COMMITTED) --note "$(HANDOFF_NOTE_TOP)" $(handoff_budget_args)
+  --committed-pin-order $(PIN_ORDER_COMMITTED) --note "$(HANDOFF_NOTE_TOP)" $(handoff_budget_args) $(HANDOFF_TOP_EXTRA)
 
 # The budget tables are written again from the figures of check-budgets and check-flat-timing as they stand,
 # which must have been run on the final layouts.

@@ -5,13 +5,15 @@ SPARES_ODB ?=
 REVISION_EXPECTED ?= 3
 SPARE_SHARE_MIN ?=
 SPARE_DISTANCE_LIMIT ?=
+# The spares that a metal-only change took into use, one a line, which the island rules leave out
+SPARES_USED ?=
 
 spares_odb_of = $(or $(SPARES_ODB),$(BUILD)/$(1)/final/$(1).odb)
 spares_needs_of = $(if $(SPARES_ODB),,$(BUILD)/$(1)/final/$(1).gds)
 
 # $(call spares_check,LEVEL,DATABASE,LOG[,TABLE]): the check reads no timing, so one thread serves
 spares_check = $(call layout_env,$(1)) THREADS=1 SPARES_ODB=$(2) SPARES_TABLE=$(4) REVISION_EXPECTED=$(REVISION_EXPECTED) \
-  SPARE_SHARE_MIN=$(SPARE_SHARE_MIN) SPARE_DISTANCE_LIMIT=$(SPARE_DISTANCE_LIMIT) $(PNR_EXE) -exit flow/check_spares.tcl > $(3) 2>&1
+  SPARE_SHARE_MIN=$(SPARE_SHARE_MIN) SPARE_DISTANCE_LIMIT=$(SPARE_DISTANCE_LIMIT) SPARES_USED=$(SPARES_USED) $(PNR_EXE) -exit flow/check_spares.tcl > $(3) 2>&1
 
 define spares_rules
 .PHONY: check-spares-$(1) spare-table-$(1) check-spares-fault-$(1)
