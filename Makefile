@@ -216,6 +216,9 @@ check-scan-shift-all: $(addprefix check-scan-shift-,$(LEVELS))
 EQUIV_CLOCKS := clk
 EQUIV_HELD_INPUTS := scan_en=0
 EQUIV_REMOVED_OUTPUTS := scan_out
+# A level whose registers the reference can't pair from power-up alone starts both designs from rst_n held low
+EQUIV_RESET ?=
+EQUIV_RESET_CYCLES ?=
 equiv_boxes_supercluster_builder := cluster_tile cluster_merger
 
 # $(call equiv_level,LEVEL): the stages of synthesis guide the search, and nothing in them is taken on trust
@@ -286,9 +289,10 @@ include flow/spares.mk
 include flow/budget_tables.mk
 include flow/fingerprint.mk
 include flow/handoff.mk
+include flow/mask_list.mk
 
 # METAL-ONLY CHANGES
-include eco/revision_4/revision.mk
+include eco/release_1_3/release.mk
 
 # SIGN-OFF
 # Every level rebuilt to its GDS from the committed files, the sign-off command's whole run at each level (the
@@ -320,10 +324,11 @@ signoff: signoff-supercluster_builder
 # At the top the deck reads inside the tiles' SRAM stand-ins, which have no layout (signoff/pending). For that one
 # rule, every marker of the top's whole run must lie over an SRAM.
 DRC_STAND_IN_RULE := M4.W.3
+DRC_MARKERS ?= $(BUILD)/signoff/supercluster_builder/drc/violations.txt
 
 .PHONY: check-top-drc-markers
 check-top-drc-markers:
-	python3 flow/check_drc_markers.py --markers $(BUILD)/signoff/supercluster_builder/drc/violations.txt \
+	python3 flow/check_drc_markers.py --markers $(DRC_MARKERS) \
 	  --rule $(DRC_STAND_IN_RULE) --top-def $(BUILD)/supercluster_builder/final/supercluster_builder.def \
 	  $(foreach p,cluster_tile cluster_merger,--partition $(p):$(BUILD)/$(p)/final/$(p).def) \
 	  $(foreach m,$(layout_macros_cluster_tile) $(layout_macros_cluster_merger),--macro-lef $(LAYOUT_PLATFORM)/lef/$(m).lef)

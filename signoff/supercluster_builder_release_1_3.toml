@@ -1,22 +1,27 @@
 include = ["signoff/supercluster_builder.limits.toml", "signoff/supercluster_builder.bumps.toml"]
-design = "eco/revision_4/design.json"
+design = "eco/release_1_3/design.json"
 patience = 3
 
 [files]
-synth = "build/eco/revision_4/build/supercluster_builder/synth/supercluster_builder.v"
-def = "build/eco/revision_4/build/supercluster_builder/final/supercluster_builder.def"
-gds = "build/eco/revision_4/build/supercluster_builder/final/supercluster_builder.gds"
+synth = "build/eco/release_1_3/build/supercluster_builder/synth/supercluster_builder.v"
+def = "build/eco/release_1_3/build/supercluster_builder/final/supercluster_builder.def"
+gds = "build/eco/release_1_3/build/supercluster_builder/final/supercluster_builder.gds"
 
 # FROZEN DESIGN
-# Release 1.2's routed top. The trial moves the inputs of the readback gates from one kept tie cell to the other,
-# so every cell and fill cell stays where it is and only wires change.
+# Release 1.2's routed top. The change takes spare gates, spare flops and the other tie cell of three revision bits
+# into use by wires alone, so every cell and fill cell stays where it is, the clock tree keeps its cells and sinks,
+# and the layers that the change does not use keep every shape. M1 is not among them: each new connection to a
+# cell's pin is a V1 via, which this check counts on M1 as well, though its M1 enclosure lies inside the pin. The
+# layer-by-layer comparison of the two GDS files (make release13-mask-list) finds the M1 mask unchanged and fails
+# on any change outside V1 to M7.
 [frozen]
 start = "build/supercluster_builder/final/supercluster_builder.def"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
+keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
+layers = ["V7", "M8", "V8", "M9"]
 
-# TARGETS OF THE TRIAL
-# Revision 3 to 4 changes bits 0, 1 and 2. Each bit's load leaves one tie net for the other, so six nets change,
-# and the router may rewire a neighbour or two while it clears its spacing violations.
+# TARGETS OF RELEASE 1.3
+# Nineteen spare gates and three spare flops, and three revision bits. Each tapped net, each spare output, each
+# spare flop's chain link and each island tie net that lost an input is routed again, 56 in all.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -30,8 +35,12 @@ figure = "cells_removed"
 max = 0
 
 [[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
 figure = "nets_rerouted"
-max = 8
+max = 60
 
 [[mode]]
 name = "func"
@@ -60,6 +69,12 @@ model = ["tb/macros/fakeregfile_128x64.sv"]
 [[macro]]
 name = "fakeram7_256x32"
 model = ["tb/macros/fakeram7_256x32.sv"]
+
+# PIN ORDER
+# The committed table, which the hand-off gives, against the one just built from the final DEF (make pin-order)
+[[rebuilt]]
+committed = "doc/pin_order_supercluster_builder.tsv"
+built = "build/eco/release_1_3/build/handoff_pin_order/supercluster_builder.tsv"
 
 [[inserted]]
 hold = { scan_en = 0 }
