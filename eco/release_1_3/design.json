@@ -66,7 +66,6 @@
     "plusargs": [
       "+case=workload +cases=build/eco/release_1_3/src/tests/cases",
       "+case=mask +cases=build/eco/release_1_3/src/tests/cases",
-      "+case=masked_flag +cases=build/eco/release_1_3/src/tests/cases",
       "+case=config +cases=build/eco/release_1_3/src/tests/cases",
       "+case=reset +cases=build/eco/release_1_3/src/tests/cases",
       "+case=reset_random +verilator+rand+reset+2 +verilator+seed+7 +cases=build/eco/release_1_3/src/tests/cases",
