@@ -296,8 +296,8 @@ include eco/release_1_3/release.mk
 
 # SIGN-OFF
 # Every level rebuilt to its GDS from the committed files, the sign-off command's whole run at each level (the
-# partitions first, since the top's run reads their verdicts), then the project's own checks, every one of them run
-# even after one fails, so that each result is on record. SIGNOFF_RECORD=--record writes the figures to runs/signoff.csv.
+# partitions first, since the top's run reads their verdicts), then the project's own checks and release 1.3's
+# stage, sign-off and checks, every one of them run even after one fails, so that each result is on record. SIGNOFF_RECORD=--record writes the figures to runs/signoff.csv.
 SIGNOFF_RECORD ?=
 OWN_CHECKS := check-floorplan-all check-floorplan-final-all check-reset-x check-exchange-latency check-scan-shift-all \
   check-routed-all check-shares-all check-flat-timing check-budgets check-clock-slew-all equiv-all check-top-drc-markers \
@@ -319,7 +319,7 @@ top-pin-order: final-supercluster_builder
 
 .PHONY: signoff
 signoff: signoff-supercluster_builder
-	$(MAKE) -k $(OWN_CHECKS)
+	$(MAKE) -k $(OWN_CHECKS) $(RELEASE13_SIGNOFF_STEPS)
 
 # At the top the deck reads inside the tiles' SRAM stand-ins, which have no layout (signoff/pending). For that one
 # rule, every marker of the top's whole run must lie over an SRAM.

@@ -17,6 +17,8 @@ parser.add_argument("--sram", action="append", default=[])
 parser.add_argument("--partition", action="append", default=[], help="NAME=DEF of a block drawn with its routed content")
 parser.add_argument("--window", help="X0,Y0,X1,Y1 in microns of the die, drawn in place of the whole die")
 parser.add_argument("--highlight", action="append", default=[], help="regular expression of instance names")
+parser.add_argument("--highlight-top-only", action="store_true",
+                    help="match the top's own instances alone, not those inside a partition")
 parser.add_argument("--signal-opacity", type=float, default=0.55)
 parser.add_argument("--width", type=int, default=960)
 parser.add_argument("--colors", type=int, default=16)
@@ -164,10 +166,13 @@ for name in ("M4", "M5", "M6", "M7", "M8", "M9"):
 signal_pins = raster(pins - supplies) > 0
 
 # HIGHLIGHTS
-# Instances are matched by their DEF names at any depth, so a partition's own cells count at the top.
+# Instances are matched by their DEF names at any depth, so a partition's own cells count at the top, unless the top's
+# own are asked for alone.
 highlight_patterns = [re.compile(pattern) for pattern in args.highlight]
 highlight_regions = [db.Region() for pattern in highlight_patterns]
 instances = top.begin_instances_rec_touching(die)
+if args.highlight_top_only:
+    instances.max_depth = 0
 while highlight_patterns and not instances.at_end():
     name = instances.current_inst_element().inst().property("name")
     for pattern, region in zip(highlight_patterns, highlight_regions):

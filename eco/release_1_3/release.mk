@@ -54,6 +54,10 @@ $(RELEASE13_TREE)/.partitions:
 	  ln -sfn $$(realpath --relative-to=$(RELEASE13_TREE) $(BUILD)/$$partition) $(RELEASE13_TREE)/$$partition; done
 	@touch $@
 
+# A make call in the release's tree has its own release folder below the tree, also where RELEASE13_BUILD came on the
+# command line (as in the thread trial), so that its rules never name the tree's own final files.
+RELEASE13_NESTED = RELEASE13_BUILD=$(RELEASE13_TREE)/eco/release_1_3
+
 # Files that a make call in the release's tree must take as they stand and never remake: the partitions' views and
 # the release's own final views
 release13_old_files = $(foreach p,cluster_tile cluster_merger,$(foreach f,final/$(p).def final/$(p).gds final/$(p).v \
@@ -63,7 +67,7 @@ release13_old_files = $(foreach p,cluster_tile cluster_merger,$(foreach f,final/
 
 # $(call release13_make,FILES TO REMAKE): make in the release's tree with its patched RTL, the revision it reads, the
 # spares it took into use and its pinned stage thread count
-release13_make = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) BUILD=$(RELEASE13_TREE) \
+release13_make = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) BUILD=$(RELEASE13_TREE) $(RELEASE13_NESTED) \
   RTL_DIR=$(RELEASE13_SOURCE)/rtl RESET_X_BENCH=$(RELEASE13_SOURCE)/tests/reset_x/reset_x_tb.sv REVISION_EXPECTED=4 \
   SPARES_USED=$(abspath $(RELEASE13_STAGE))/spares_used.txt METAL_STAGE_THREADS_supercluster_builder=$(RELEASE13_THREADS) \
   FINGERPRINT_DIR=doc/release_1_3 FINGERPRINT_LISTING_DIR=$(RELEASE13_BUILD)/fingerprint_record $(RELEASE13_EQUIV_RESET) \
@@ -80,7 +84,7 @@ release13-bench: release13-synth
 # Sign-off's rtl check and the equivalence proof read this netlist.
 .PHONY: release13-synth
 release13-synth: $(RELEASE13_SOURCE)/.patched $(RELEASE13_TREE)/.partitions
-	@$(MAKE) --no-print-directory BUILD=$(RELEASE13_TREE) RTL_DIR=$(RELEASE13_SOURCE)/rtl synth-supercluster_builder
+	@$(MAKE) --no-print-directory BUILD=$(RELEASE13_TREE) $(RELEASE13_NESTED) RTL_DIR=$(RELEASE13_SOURCE)/rtl synth-supercluster_builder
 
 # METAL STAGE
 # It starts only from the released top: every rebuilt level's fingerprint, wires included, must match the committed
@@ -141,7 +145,7 @@ release13_start_equiv = $(call equiv_command,supercluster_builder,$(RELEASE13_ST
 
 .PHONY: release13-equiv release13-equiv-start
 release13-equiv: release13-synth $(RELEASE13_FINAL).def
-	@$(MAKE) --no-print-directory BUILD=$(RELEASE13_TREE) RTL_DIR=$(RELEASE13_SOURCE)/rtl $(RELEASE13_EQUIV_RESET) \
+	@$(MAKE) --no-print-directory BUILD=$(RELEASE13_TREE) $(RELEASE13_NESTED) RTL_DIR=$(RELEASE13_SOURCE)/rtl $(RELEASE13_EQUIV_RESET) \
 	  equiv-supercluster_builder
 
 release13-equiv-start: EQUIV_RESET = rst_n=0
@@ -235,6 +239,13 @@ release13-mask-list: $(RELEASE13_MASK_LIST)
 release13-spare-tables: $(RELEASE13_SPARES_USED)
 	@$(release13_make) spare-table-supercluster_builder
 
+# WHOLE RUN
+# make signoff runs these after release 1.2's levels and checks: the stage, the sign-off command on the release's
+# configuration, both equivalence runs, the patched copy's tests, the own checks in the release's tree, the marker
+# check on its drc, its fingerprint, the thread trial, the mask list and the spare tables.
+RELEASE13_SIGNOFF_STEPS := release13-signoff release13-equiv release13-equiv-start release13-test release13-checks \
+  release13-drc-markers release13-fingerprint release13-threads-trial release13-mask-list release13-spare-tables
+
 # HAND-OFF OF RELEASE 1.3
 # The top's views as release 1.2's, with the mask list and the table of spares taken into use.
 .PHONY: release13-handoff
@@ -242,3 +253,21 @@ release13-handoff: $(RELEASE13_MASK_LIST) $(RELEASE13_SPARES_USED)
 	@$(release13_make) HANDOFF_DIR=$(abspath $(BUILD))/handoff/release_1_3 \
 	  HANDOFF_TOP_EXTRA="--copy mask_list.txt=$(abspath $(RELEASE13_MASK_LIST)) \
 	    --copy supercluster_builder_spares_used.tsv=$(abspath $(RELEASE13_SPARES_USED))" handoff-supercluster_builder
+
+handoff: release13-handoff
+
+# CLOSE VIEW
+# The south strip around the readback and ingest registers, where the change took most of its spares (yellow)
+# among the spares left (magenta). The window is in microns of the die, read off the used spares' places.
+RELEASE13_PICTURE := doc/pictures/supercluster_builder_release_1_3_spares.png
+
+$(RELEASE13_PICTURE): $(RELEASE13_FINAL).def $(RELEASE13_SPARES_USED) flow/picture_routed.py
+	@mkdir -p $(@D)
+	$(PICTURE_PYTHON) flow/picture_routed.py --def $(RELEASE13_FINAL).def --threads $(THREADS) \
+	  $(addprefix --lef ,$(picture_lefs) $(foreach p,cluster_tile cluster_merger,$(BUILD)/$(p)/abstract_routed/$(p).lef)) \
+	  $(addprefix --sram ,$(picture_srams)) \
+	  $(foreach p,cluster_tile cluster_merger,--partition $(p)=$(BUILD)/$(p)/final/$(p).def) \
+	  --window 40,40,115,75 --highlight-top-only --highlight '^spare_' \
+	  --highlight "^($$(awk 'NR > 1 {print $$1}' $(RELEASE13_SPARES_USED) | paste -s -d '|'))$$" \
+	  --signal-opacity 0.3 --out $@ > $(RELEASE13_LAYOUT)/picture_spares.log 2>&1 \
+	  || { tail -n 20 $(RELEASE13_LAYOUT)/picture_spares.log; exit 1; }
