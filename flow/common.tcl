@@ -23,7 +23,8 @@ set_thread_count $::env(THREADS)
 # LIBRARIES
 array set vt_tag {R RVT L LVT SL SLVT}
 
-proc read_physical_libraries {} {
+# The partitions' views are those of their placed layouts, or of their routed ones (abstract_routed).
+proc read_physical_libraries {{partition_views abstract}} {
   global platform_dir level partitions
   read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
   foreach vt $::env(ASAP7_VTS) {
@@ -34,7 +35,20 @@ proc read_physical_libraries {} {
   }
   if {$level eq "supercluster_builder"} {
     foreach partition $partitions {
-      read_lef $::env(BUILD_DIR)/$partition/abstract/$partition.lef
+      read_lef $::env(BUILD_DIR)/$partition/$partition_views/$partition.lef
+    }
+  }
+}
+
+# The routing layers of the level, with the layer adjustments up to its top layer
+proc set_level_routing_layers {} {
+  global bottom_routing_layer top_routing_layer routing_adjustment level
+  set layers $bottom_routing_layer-$top_routing_layer($level)
+  set_routing_layers -signal $layers -clock $layers
+  set top_level [[[ord::get_db_tech] findLayer $top_routing_layer($level)] getRoutingLevel]
+  foreach layer [array names routing_adjustment] {
+    if {[[[ord::get_db_tech] findLayer $layer] getRoutingLevel] <= $top_level} {
+      set_global_routing_layer_adjustment $layer $routing_adjustment($layer)
     }
   }
 }

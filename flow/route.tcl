@@ -64,13 +64,7 @@ set chain_ends [find_chain_ends]
 puts "scan chain end flops: [llength $chain_ends]"
 
 # GLOBAL ROUTE
-set layers $bottom_routing_layer-$top_routing_layer($level)
-set_routing_layers -signal $layers -clock $layers
-foreach layer [array names routing_adjustment] {
-  if {[[[ord::get_db_tech] findLayer $layer] getRoutingLevel] <= [[[ord::get_db_tech] findLayer $top_routing_layer($level)] getRoutingLevel]} {
-    set_global_routing_layer_adjustment $layer $routing_adjustment($layer)
-  }
-}
+set_level_routing_layers
 set stage_start [clock seconds]
 global_route -congestion_report_file $layout_dir/6_route_congestion.rpt
 puts "time: global route [expr {[clock seconds] - $stage_start}] s"

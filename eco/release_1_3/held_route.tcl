@@ -2,18 +2,7 @@ source [file join [file dirname [file normalize [info script]]] .. .. flow commo
 
 # LIBRARIES
 # The partitions are read by the views of their routed layouts, as the top's GDS merge reads them.
-read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-foreach vt $::env(ASAP7_VTS) {
-  read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-foreach macro $::env(MACROS) {
-  read_lef $platform_dir/lef/$macro.lef
-}
-if {$level eq "supercluster_builder"} {
-  foreach partition $partitions {
-    read_lef $::env(BUILD_DIR)/$partition/abstract_routed/$partition.lef
-  }
-}
+read_physical_libraries abstract_routed
 
 # PATCHED LAYOUT
 set stage_start [clock seconds]
@@ -89,13 +78,7 @@ puts "held nets: $held_nets, with $held_shapes shapes; changed nets: [dict size 
 puts "time: read and hold [expr {[clock seconds] - $stage_start}] s"
 
 # GLOBAL ROUTE
-set layers $bottom_routing_layer-$top_routing_layer($level)
-set_routing_layers -signal $layers -clock $layers
-foreach layer [array names routing_adjustment] {
-  if {[[[ord::get_db_tech] findLayer $layer] getRoutingLevel] <= [[[ord::get_db_tech] findLayer $top_routing_layer($level)] getRoutingLevel]} {
-    set_global_routing_layer_adjustment $layer $routing_adjustment($layer)
-  }
-}
+set_level_routing_layers
 set stage_start [clock seconds]
 global_route -congestion_report_file $layout_dir/held_route_congestion.rpt
 puts "time: global route [expr {[clock seconds] - $stage_start}] s"

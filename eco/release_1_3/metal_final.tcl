@@ -8,7 +8,7 @@ source [file join [file dirname [file normalize [info script]]] revision.tcl]
 set stage_dir $::env(STAGE_DIR)
 set final_dir $::env(FINAL_DIR)
 file mkdir $final_dir
-read_physical_libraries
+read_physical_libraries abstract_routed
 read_corner_libraries
 read_def $::env(SPLICED_DEF)
 set block [ord::get_db_block]
