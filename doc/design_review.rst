@@ -227,3 +227,72 @@ findings were shown. Each has a test or run.
      - The gates stay after the tile registers, inside the top's share into the tiles.
      - The top's sign-off timing, ``make check-budgets`` (the top's share into the tiles at SS and FF), and bench run
        ``mask`` with a write just before an sof.
+
+Release 1.3 plan
+----------------
+
+The plan of release 1.3, the masked flag and revision 4 made on release 1.2's metal layers alone, was reviewed in the
+same way, with the requirements, the whole plan and release 1.2's documents, RTL and scripts. Three major and two
+minor findings were shown. Each has a test or run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 30 30 28
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - 26
+     - major
+     - The tap sees ``mask_enable`` a cycle early. A write that sets bit 31 with its payload at the pins in cycle 99
+       and an sof in cycle 100, with bit 15 only in word 0: in cycle 101 word 0 is in the ingest register while
+       ``mask_enable`` still reads 0, and the tile registers mask the tower from cycle 102. A flag from the ingest
+       register and the present bit stays clear, and a write that clears the bit sets the flag for a tower that kept
+       its ET.
+     - The ingest registers the written word and its flagged towers once, and the flag takes ``mask_enable`` as it
+       stands a cycle later, when the tile registers apply it to the same word. The flag rises at the end of cycle
+       n + 2 for a word at the pins in cycle n (specification, Masked flag). The bit's next value was tried first and
+       missed setup by 278 ps (runs/release_1_3_stage.rst).
+     - Bench case ``masked_flag``: writes that set and clear the bit just before an sof with bit 15 only in word 0,
+       and a status clear one cycle after the set, each read back against the model.
+   * - 27
+     - minor
+     - A tower word of an event is not what reaches the tiles. The words of an sof 300 cycles after the last accepted
+       one are not written, though the ingest is in an event, and bit 127 of every packet header is tower 7's bit 15,
+       so a flag qualified by a valid word alone is set by every packet.
+     - The flag is qualified by ``event_write``, built from the ingest's framing nets, and the specification says that
+       a cut event's written words set it.
+     - Bench case ``masked_flag``: a too-close event and a burst of packets with the mask on leave the flag clear, a
+       short and a cut event with a bit-15 tower set it.
+   * - 28
+     - major
+     - The router rewires more than the changed nets. Release 1.1's ECO routed 758 touched nets and sign-off counted
+       819 rerouted, and about 40 of release 1.3's nets lie in the south strip beside pin wires and the pin registers'
+       clock leaves, so neighbours and clock wires move on layers meant to be held, and no [frozen] key sees a moved
+       clock wire.
+     - The stage routes the changed nets in a scratch session in which every other net is special and held, splices
+       the new wiring back and fails if any other net differs from the start, and [frozen] keeps ``clock_tree``.
+     - The stage's check of every net against release 1.2's DEF, its report of each changed net's layers, release
+       1.3's sign-off (frozen, goals: 56 nets rerouted of at most 60) and the flat skew check.
+   * - 29
+     - major
+     - The fingerprint can't pin a metal-only release. It digests instances, fill, decap and taps, which release 1.3
+       leaves as they are, so 1.3's fingerprint equals 1.2's, and the stage's thread count is a make default that no
+       gate holds. A second change that keeps some of 1.3's masks would pass its held-layer check against a rebuilt
+       1.3 whose M4 differs.
+     - Every level's fingerprint gains a digest of the routed shapes and vias of each layer from M2 to M9. Release
+       1.2's are made again from a rebuild whose instance digests equal the committed ones. The stage's thread count is
+       pinned and recorded in release 1.3's own fingerprint, which the gate compares.
+     - The committed fingerprints of release 1.2 and 1.3, ``make check-fingerprint-all``, ``make
+       release13-fingerprint``, and ``make release13-threads-trial``, in which the stage at six threads is refused.
+   * - 30
+     - minor
+     - Taps slow existing paths. A stub of up to 20 um adds about 4 fF, and an SDFHx1's clock-to-output at SS rises
+       from 91 to 112 ps between 2.9 and 5.8 fF, while a tapped ingest register lies on the top's tightest path. Other
+       spares or a second flop don't give an existing path its slack back.
+     - The stage reads the slack of every tapped net's existing paths before and after at SS and FF and fails on a
+       negative one. The flag's own gates take the spares nearest to its register first.
+     - The before-and-after table in runs/release_1_3_stage.rst (worst tower register +111.0 ps at SS after +122.5
+       ps), and release 1.3's sign-off timing.

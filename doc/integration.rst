@@ -214,12 +214,32 @@ Register                    Change
 =========================== ================================================================================
 thresholds (address 0)      from release 1.1, bit 31 is ``mask_enable``, read and write, reset 0: with it set,
                             every tower whose flag bit 15 is set reaches its tile with ET zero
-identity (address 2)        revision in bits 15:8: 1 in release 1.0, 2 in release 1.1, 3 in release 1.2, so
-                            release 1.2 reads 0x5CB0_0302 at R = 2
+status (address 1)          from release 1.3, bit 6 is ``masked``, sticky, cleared by a write of one: a tower
+                            reached its tile with ET zeroed by the mask (interface specification)
+identity (address 2)        revision in bits 15:8: 1 in release 1.0, 2 in release 1.1, 3 in release 1.2, 4 in
+                            release 1.3, so release 1.3 reads 0x5CB0_0402 at R = 2
 =========================== ================================================================================
 
 Software tells the releases apart by the revision. Release 1.0 ignores a write of bit 31 and reads it back as 0.
-Releases 1.1 and 1.2 behave alike at every port and register but the revision.
+Releases 1.1 and 1.2 behave alike at every port and register but the revision. Release 1.3 adds status bit 6, which
+the earlier releases read as 0, and has the same ports.
+
+Releases and commits
+--------------------
+
+======== =================================== ===========================================================================
+Release  Built by                            What make builds
+======== =================================== ===========================================================================
+1.0      commit ``d7de3d7`` and its records  every level from its RTL
+1.1      commit ``bde1174``                  release 1.0's levels, then the masked-tower ECO on release 1.0's top
+1.2      main, ``make final-all``            every level again, with spares and revision ties (base of metal-only
+                                             changes)
+1.3      main, ``make release13-stage``      release 1.2's levels, then the metal-only stage on release 1.2's top
+======== =================================== ===========================================================================
+
+Main's RTL stays that of release 1.2, which builds the base layers of release 1.3, and release 1.3's RTL, model,
+cases and bench are patches in eco/release_1_3/ that make applies to a copy. ``make signoff`` and ``make handoff``
+cover releases 1.2 and 1.3.
 
 Metal-only changes
 ------------------
@@ -246,18 +266,30 @@ data inputs low. A change uses them like this:
   output in its chain. Taking it into use moves only its data input and adds loads to its output, so the chain and
   full scan stay. Repair sized three spare flops to SDFHx2 (the spare tables give each master).
 - The revision's tie cells stand in pairs beside the readback gates that the identity register's bits 15:8 drive.
-  A new revision moves each changed bit's gate input to the other cell of its pair over a wire of under 1 um. The
-  trial in runs/revision_4.rst does this for revision 4 with eco/revision_4/metal.tcl, which is the start of the next
-  change's script.
+  A new revision moves each changed bit's gate input to the other cell of its pair over a wire of under 1 um.
 - The change is a scripted stage on the released routed database, which make rebuilds from the release commit. It
   must depend on ``make check-fingerprint-all``, which holds each rebuilt level to its committed fingerprint
-  (doc/fingerprint_LEVEL.txt: every instance's master, place and orientation, fill, decap and taps included) and to
-  the release's build settings, the router at six threads (``LAYOUT_THREADS``) and the tool versions in the
-  fingerprint. A start built at another thread count is refused (runs/fingerprint_trial.rst). Its sign-off
-  configuration runs [frozen] with ``base_layers`` kept against the release's final DEF.
+  (doc/fingerprint_LEVEL.txt: every instance's master, place and orientation, fill, decap and taps included, and a
+  digest of the routed shapes and vias of each layer from M2 to M9) and to the release's build settings, the router
+  at six threads (``LAYOUT_THREADS``) and the tool versions. A start built at another thread count is refused
+  (runs/fingerprint_trial.rst).
+- The router rewires neighbours and clock nets along with the changed nets, whatever their wire type, so the stage
+  routes the changed nets in a scratch session in which every other net is special and held, splices the new wiring
+  into the changed DEF, and fails if any other net's wires differ from the start's.
+- Its sign-off configuration runs [frozen] against the release's final DEF with ``base_layers`` and ``clock_tree``
+  kept and the layers that the change leaves named, and goals of no cell added, moved, removed or resized.
+
+Release 1.3 is the first such change (eco/release_1_3/, runs/release_1_3_stage.rst). Its stage runs at four threads
+(``RELEASE13_THREADS``), which release 1.3's own fingerprint records (doc/release_1_3/fingerprint_supercluster_builder.txt,
+with its wires), so that a second change can start from it; a stage run at six threads is refused
+(``make release13-threads-trial``). It took 22 of the top's 848 spares from nine islands and changed 56 nets on V1 to
+V6 and M2 to M7, which are its mask list. M1, M8 and M9 keep every shape.
 
 The hand-off of each level holds its spare table (LEVEL_spares.tsv: level, instance, master, place and orientation of
-every spare cell and, at the top, of every revision tie cell) and its fingerprint.
+every spare cell and, at the top, of every revision tie cell) and its fingerprint. Release 1.3's top adds
+mask_list.txt, the GDS layers whose shapes differ from release 1.2's, from a layer-by-layer comparison of the two
+files, and supercluster_builder_spares_used.tsv, each spare taken into use with its function and place. Its spare
+table lists the spares left.
 
 Reset and start-up
 ------------------
@@ -306,21 +338,28 @@ each file's sha256 and the commit it was built from, and
 - for the top, its SPEF at SS, TT and FF and budgets.json;
 - for every level, its spare table and its fingerprint (Metal-only changes).
 
+``make handoff`` also writes release 1.3's top into build/handoff/release_1_3/supercluster_builder, with the same
+views from the release's final layout and its mask list and table of spares taken into use. The partitions of release
+1.3 are those of release 1.2.
+
 The kit has one extraction rule set, so the SPEF of every corner carries the same wires. The SDC files source
 /opt/signoff/sdc.tcl, the sign-off command's helper, for ``at_mean_arrival``. None of these files is committed.
 
 Open items
 ----------
 
-- The top's drc is open on rule M4.W.3, a ``tool:`` row in signoff/pending: at the top the deck reads inside the
-  tiles' SRAM stand-ins, which have no layout, so the grid's via pads on their 96 nm M4 rails stand alone (900
-  markers in the whole run, every one over an SRAM stand-in). At the tile, where sign-off takes the stand-in as its
-  LEF pins, drc passes. ``make check-top-drc-markers`` stands in. The top's sign-off verdict is therefore SIGNOFF
-  OPEN, and the top is not signed off.
+- The top's drc is open on rule M4.W.3, a ``tool:`` row in signoff/pending for release 1.2's top and one for release
+  1.3's: at the top the deck reads inside the tiles' SRAM stand-ins, which have no layout, so the grid's via pads on
+  their 96 nm M4 rails stand alone (every marker over an SRAM stand-in). At the tile, where sign-off takes the
+  stand-in as its LEF pins, drc passes. ``make check-top-drc-markers`` and ``make release13-drc-markers`` stand in.
+  The top's sign-off verdict is therefore SIGNOFF OPEN in both releases, and the top is not signed off.
 - The SRAMs are stand-ins with a typical view only (above).
 - The top's own registers' mean clock arrival at SS is 412.9 ps, against the specification's target of 450 ps with 25
   ps allowed (425 to 475 ps). The partitions' means, 433.2 to 438.4 ps, lie within it. The target serves the skew
   between port registers, which is 40.4 ps against its 120 ps limit, and every flat setup and hold check passes at SS
   and FF. At the clock tree stage the top's mean read 439.1 ps on estimated wires and fell to 412.9 ps on the
-  extracted ones, against 452.8 and 442.1 ps in release 1.1, so the tree's estimate misses by 26 ps where it missed by
-  11. The cause was not found and the tree was not changed for this release.
+  extracted ones. The cause is the estimate's pricing of the long clock nets, which the router lays on M6 and M7 at
+  about 0.7 of the estimated resistance (24.4 of the 26.2 ps), and the top's 106 spare flops on the tree add 10 ps of
+  it (runs/top_clock_arrival.rst). The fix, planned for the next full layout, prices the top's clock nets on M6 and
+  M7 and adds buffers ahead of the root until the own registers' estimate reaches 450 ps; a trial read 451.0 ps
+  flat. Release 1.3 keeps release 1.2's base layers and tree, so the item stands there too.

@@ -106,9 +106,10 @@ Address  Name         Access   Reset        Bits
 0        thresholds   rw       0x0001_0004  9:0 seed threshold, 25:16 neighbour threshold, 31 ``mask_enable``
                                             (from release 1.1), others 0
 1        status       r, w1c   0            0 framing, 1 packet, 2 seed overflow,
-                                            4 supercluster overflow, 5 sweep limit
-2        identity     r        0x5CB0_03RR  31:16 ``5CB0``, 15:8 revision (1 in release 1.0, 2 in release 1.1,
-                                            3 in release 1.2), 7:0 R
+                                            4 supercluster overflow, 5 sweep limit,
+                                            6 masked (from release 1.3)
+2        identity     r        0x5CB0_04RR  31:16 ``5CB0``, 15:8 revision (1 in release 1.0, 2 in release 1.1,
+                                            3 in release 1.2, 4 in release 1.3), 7:0 R
 3        events       r        0            complete events accepted since reset, modulo 2^32
 ======== ============ ======== ============ ========================================================
 
@@ -118,6 +119,15 @@ just before the sof. With ``mask_enable`` set, a tower whose flag bit 15 is set 
 flags unchanged. A write of register 0 writes all its fields, so a change of ``mask_enable`` alone repeats the
 thresholds. A status write clears the bits written as one three cycles after its payload word at the pins, and a flag set in that
 same cycle stays set.
+
+Status bit 6 (``masked``, from release 1.3) tells software that the mask took effect. It is set by a word that the
+ingest writes to the tiles with flag bit 15 set in at least one of its eight towers, while ``mask_enable`` is in force
+for that word, which is the value that the tile registers apply to it. The words written to the tiles are those of
+every event that the ingest accepts, the words written before the cut of a short or cut event included. A packet
+word never sets it (bit 127 of a packet header is tower 7's bit 15), nor does a word of an event whose sof comes
+too close to the last accepted one, since such an event is never written. A word at the pins in cycle n sets the flag
+at the end of cycle n + 2, so it reads one from cycle n + 3 on. Reset and a status write of one to bit 6 clear it, as
+the other bits. The flag has no ``sb_`` port and no trailer bit.
 
 Window table (target 1)
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -143,7 +153,7 @@ Where requests meet
   splits an event's words.
 - Configuration while events are in flight. Thresholds, ``mask_enable`` and the window table follow the rule of the
   specification (seen from the next sof). A calibration write can reach an event in flight for some superclusters and not others.
-- A status write and a new flag in one cycle: the flag stays set.
+- A status write and a new flag in one cycle: the flag stays set. This holds for bit 6 as for the others.
 
 Tile: cluster_tile
 ------------------

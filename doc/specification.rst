@@ -213,6 +213,25 @@ its ET bits, in the top's share of the path into the tiles (367 of its 400 ps at
 with the bit's next value would save those gates but not the 16 ps that a single-load version of that control path
 missed by in release 1.1's trials, so the gates stay after the tile registers.
 
+Masked flag
+~~~~~~~~~~~
+
+From release 1.3 the status register's bit 6 (``masked``) tells software that the mask has zeroed a tower. It is
+sticky and set by a word that the ingest writes to the tiles (``event_write``) with bit 15 set in at least one of its
+eight towers, while the mask is in force for that word. The words of an event that starts too close to the last
+accepted one are not written, and a packet word is never written, so neither sets the flag, although every packet
+header carries bit 127, tower 7's bit 15. The words written before the cut of a short or cut event do set it.
+
+The flag is taken from the ingest's pin register, before the four-way split, so eight bit-15 nets serve. Two registers
+hold the word's state a cycle later: the word was written, and one of its towers had bit 15. In that cycle the word
+passes the tile registers, and ``mask_enable`` holds the value that the mask gates apply to it, also after a write
+just before the sof. The flag takes the two registers and ``mask_enable`` as it stands. A word at the pins in cycle n
+sets the flag at the end of cycle n + 2, one cycle after the ingest flags would rise for a word of that cycle. The
+flag's register takes ``mask_enable``'s present value rather than its next one because the framing logic that decides
+``event_write`` lies on the central channel, some 200 um from the status registers, and a flag in cycle n + 1 missed
+setup there by 278 ps (runs/release_1_3_stage.rst). A reset or a status write of one to bit 6 clears the flag, and a
+flag set in the cycle of that write stays set.
+
 Framing and errors
 ------------------
 
@@ -516,6 +535,10 @@ value drives the readback logic and a cell of the other value stands unconnected
 synthesis and layout and placed next to the readback gate. A later metal-only change sets any revision by moving each
 changed bit's connection from one cell of its pair to the other. Release 1.2 reads revision 3.
 
+Release 1.3 is the first change on release 1.2's base layers. It takes nineteen spare gates and three spare flops
+of the top into use for the masked flag, and moves revision bits 0 to 2 to the other cell of their pairs, so it
+reads revision 4. It changes 56 nets on V1 to M7 and no cell (runs/release_1_3_stage.rst, doc/release_1.3.rst).
+
 RTL freeze
 ----------
 
@@ -523,4 +546,5 @@ The RTL was frozen at commit ``d7de3d7``, after which the whole sign-off runs of
 coverage, mutant, RTL and equivalence checks. Release 1.2 changes it once, at commit ``81fe9d3``: the masked towers of
 release 1.1 move from the ECO's patch into the RTL, and the revision, now 3, comes from kept tie cells. The partitions'
 own files do not change. A later RTL change needs a reason from a report, a review or a failing test, written in its
-commit.
+commit. Release 1.3 changes the top's RTL by a patch (eco/release_1_3/rtl.patch) that make applies to a copy, so
+main's RTL stays release 1.2's and builds its base layers.

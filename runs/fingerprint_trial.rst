@@ -5,7 +5,8 @@ Release 1.2's routed databases are rebuilt by make and not stored, so each level
 committed fingerprint (doc/fingerprint_LEVEL.txt, written by flow/fingerprint.py): the sha256 of one line "name master
 x y orient" for every component of the final DEF, fill, decaps, taps, spares and blocks included, beside the instance
 counts, the layout thread count and the versions of the router and synthesis. ``make check-fingerprint-all`` compares
-every rebuilt level with its committed fingerprint, and the metal-only trial (eco/revision_4/) depends on it.
+every rebuilt level with its committed fingerprint, and the metal-only trial of the time (eco/revision_4/, since
+removed) depended on it.
 
 Trial
 -----
@@ -37,11 +38,33 @@ only thread effect on record is release 1.1's ECO stage, where five and six thre
 differently (runs/eco_tower_mask.rst). The digest was seen to fail on a copy of the merger's final DEF with one flop
 moved by 54 database units, where the compare named the instance and both of its places.
 
+Wires and the metal-only stage (release 1.3)
+--------------------------------------------
+
+A metal-only change leaves the instances as they are, so from release 1.3 each fingerprint also holds a digest of the
+routed shapes and vias of each layer from M2 to M9 (``wires_M2`` to ``wires_M9``, each a sha256 and a count of lines,
+defined in the file's header). Release 1.2's files were written again from a rebuild of its layout inputs at commit
+``42c8fe2``: the instance digests and every other line were equal to the committed ones, and only the wire lines were
+added. Release 1.3's top has its own file, doc/release_1_3/fingerprint_supercluster_builder.txt, with the stage's
+thread count (``stage_threads 4``), which ``make release13-fingerprint`` compares.
+
+``make release13-threads-trial`` runs the stage again in a tree of its own at six threads and compares its result with
+the committed file::
+
+   fingerprint: supercluster_builder differs from doc/release_1_3/fingerprint_supercluster_builder.txt
+     stage_threads   committed 4, built 6
+   fingerprint: supercluster_builder FAIL, the rebuilt layout is not the committed one
+   release 1.3 thread trial: the stage at 6 threads is refused, as it must be
+
+As with the layout, the refusal rests on the recorded count: the stage's wires at six threads had the same digests as
+at four. A wire digest was seen to fail on copies of the top's DEF with one M4 wire moved (only ``wires_M4`` differed)
+and with one via between M4 and M5 moved (only ``wires_M5``).
+
 Not covered
 -----------
 
-- The digest covers instances only, not wires or vias. The base layers of a metal-only change are the cells and their
-  places, which is what [frozen] base_layers compares too.
+- Layer M1 and the cut layers have no digest of their own: a via counts on the routing layer above its cut, and M1
+  holds the cells' pins and rails, which the instance digest covers.
 - The thread count in a fingerprint is the one that make passed to the router, not one read from the database. The
   stage stamps hold the count, so a build folder made at another count is rebuilt before it is compared.
 - A clean checkout has the committed fingerprints but not the per-instance listings, so a refusal there names the

@@ -59,9 +59,15 @@ Run   Level                Netlist      Change                           Stage  
 45    supercluster_builder b4658bd6c4c7 ties kept, islands on free rows  final        \- / +59.8        \- / 0             +13.2      none          0     327.78 x 396.90 um
 46    all three            8aa71a400cf9 finer partition islands, FF      final        \- / +20.3        \- / 0             +9.4       none          0     as run 36
                                         share mend
+47    supercluster_builder \-           flag at the mask's next value    metal-only   \- / -277.7       \-                 +13.2      none          0     327.78 x 396.90 um
+48    supercluster_builder \-           set condition registered         metal-only   \-                \-                 \-         none          \-    327.78 x 396.90 um
+49    supercluster_builder \-           island kinds per function        metal-only   \- / +43.8        \- / 0             +13.2      none          0     327.78 x 396.90 um
+50    supercluster_builder \-           flag's gates nearest first       metal-only   \- / +60.6        \- / 0             +13.2      none          0     327.78 x 396.90 um
 ===== ==================== ============ ================================ ============ ================= ================== ========== ============= ===== ==========================
 
-Runs 44 to 46 are the layouts of release 1.2 (runs/release_1.2_layout.rst): Netlist is the tile's, and slack and
+Runs 47 to 50 are the metal-only stage of release 1.3 on release 1.2's rebuilt top (runs/release_1_3_stage.rst); their
+slack is the stage's own on its extracted layout, hold at FF, and run 48 stopped in routing. Runs 44 to 46 are the
+layouts of release 1.2 (runs/release_1.2_layout.rst): Netlist is the tile's, and slack and
 hold are the worst level's. Runs 37 to 43 are the trials of the masked-tower ECO on release 1.0's routed top (runs/eco_tower_mask.rst); their
 slack is on the ECO's extracted layout and their hold at FF. Runs 29, 26 and 31 are the layouts of commit ``1f62c3f``. Run 36 is the trial of the clock trees' leaf aim of 37.5 ps
 with the merger's 25 ps hold assumption on ``cfg_`` and ``rst_n`` (commit ``b0bbab7``); its final DEFs are byte for byte
