@@ -109,6 +109,69 @@ wire against 638 um before on the nets that existed), and the GDS comparison wit
 those twelve layers changed and M1, M8 and M9 unchanged. The spare flops keep their chain places, and the scan shift
 check passes through all eight of the top's chains.
 
+The stage's report of the changed nets gives each net's pins, the layers of its wires and vias, and its wire length
+after the change and at the start (a dash for a new net). M1 is listed where a V1 via lands on a cell's pin; no
+changed net has an M1 wire::
+
+   net                          pins  layers                                  length_um  start_um
+   _00258_                         8  M1 V1 M2 V2 M3 V3 M4 V4 M5                 37.344    30.486
+   _00322_                         4  M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6           53.018     1.710
+   _01086_                         6  M1 V1 M2 V2 M3 V3 M4                       14.691     9.360
+   _01102_                         6  M1 V1 M2 V2 M3 V3 M4                       15.066     7.794
+   _01118_                         5  M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6           19.042    18.480
+   _01134_                         6  M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6           32.337    31.593
+   _01150_                         6  M1 V1 M2 V2 M3 V3 M4                       22.605    19.692
+   _01166_                         9  M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6           46.431    34.119
+   _01182_                         6  M1 V1 M2 V2 M3 V3 M4 V4 M5                 13.347     7.398
+   _01198_                         5  M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6           17.610     1.062
+   _01325_                         6  M1 V1 M2 V2 M3 V3 M4                       20.505    19.332
+   _01328_                         6  M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6           84.765    82.951
+   _01334_                        10  M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7    104.810   103.118
+   _07038_                         9  M1 V1 M2 V2 M3 V3 M4 V4 M5                 24.282    15.966
+   _07062_                         2  M1 V1 M2 V2 M3                             23.346    25.038
+   _07067_                         1  -                                           0.000     0.270
+   _07072_                         1  -                                           0.000     0.270
+   _07079_                         1  -                                           0.000     0.432
+   _07233_                         7  M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7     79.857    73.911
+   _07868_                         4  M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6           59.168     1.872
+   _07871_                         7  M1 V1 M2 V2 M3 V3 M4 V4 M5                 51.066    36.558
+   _07879_                         6  M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7     59.804    45.948
+   _08379_                         2  M1 V1 M2                                    0.648     0.000
+   _08380_                         2  M1 V1 M2                                    0.918     0.000
+   _08385_                         2  M1 V1 M2                                    0.270     0.000
+   masked_flag_clear_high          3  M1 V1 M2 V2 M3                              7.146         -
+   masked_flag_clear_low           3  M1 V1 M2 V2 M3 V3 M4                        7.650         -
+   masked_flag_event_write         2  M1 V1 M2 V2 M3                              0.846         -
+   masked_flag_flagged             2  M1 V1 M2 V2 M3                              7.290         -
+   masked_flag_keep                2  M1 V1 M2 V2 M3 V3 M4                        9.180         -
+   masked_flag_masked              3  M1 V1 M2 V2 M3 V3 M4 V4 M5                 11.019         -
+   masked_flag_masked_d            2  M1 V1 M2 V2 M3                              1.458         -
+   masked_flag_masked_next         2  M1 V1 M2 V2 M3 V3 M4                       11.232         -
+   masked_flag_masked_read_n       2  M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7    110.784         -
+   masked_flag_masked_ready        2  M1 V1 M2 V2 M3                              7.533         -
+   masked_flag_masked_set          2  M1 V1 M2 V2 M3 V3 M4                        8.190         -
+   masked_flag_pair_0              2  M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6           43.242         -
+   masked_flag_pair_1              2  M1 V1 M2                                    0.162         -
+   masked_flag_pair_2              3  M1 V1 M2 V2 M3                              0.900         -
+   masked_flag_pair_3              3  M1 V1 M2 V2 M3 V3 M4 V4 M5                 31.242         -
+   masked_flag_read_bit_6          2  M1 V1 M2 V2 M3 V3 M4                       18.618         -
+   masked_flag_status_selected     2  M1 V1 M2 V2 M3                              0.216         -
+   masked_flag_written_channel     2  M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7     79.121         -
+   masked_flag_written_south       2  M1 V1 M2 V2 M3 V3 M4 V4 M5                 65.298         -
+   spare_12_low                   25  M1 V1 M2 V2 M3                              5.544     6.002
+   spare_13_flop_0_qn              4  M1 V1 M2 V2 M3 V3 M4 V4 M5                 30.498     0.486
+   spare_13_low                   16  M1 V1 M2 V2 M3                              3.582     6.138
+   spare_14_flop_1_qn              3  M1 V1 M2 V2 M3 V3 M4                        3.219     0.576
+   spare_14_low                   13  M1 V1 M2 V2 M3                              4.464     8.406
+   spare_16_low                   28  M1 V1 M2 V2 M3                              5.634     5.994
+   spare_1_low                    27  M1 V1 M2 V2 M3                              5.418     5.562
+   spare_24_low                   25  M1 V1 M2 V2 M3                              4.734     5.580
+   spare_25_low                   21  M1 V1 M2 V2 M3                              7.786     9.370
+   spare_34_low                   28  M1 V1 M2 V2 M3                              5.922     6.174
+   spare_36_flop_0_qn              3  M1 V1 M2 V2 M3 V3 M4 V4 M5                 70.578     9.492
+   spare_36_low                   24  M1 V1 M2 V2 M3                              5.400     6.858
+   total                                                                       1354.836   637.998
+
 Equivalence
 -----------
 

@@ -125,6 +125,7 @@ $(RELEASE13_FINAL).def: $(RELEASE13_STAGE)/inputs.sha256 | $(RELEASE13_TREE)/.pa
 	@grep -E '^corner |^revision after' $(RELEASE13_STAGE)/metal_final.log
 	@cat $(RELEASE13_START_LAYOUT)/6_route_drc.rpt $(RELEASE13_STAGE)/held_route_drc.rpt > $(RELEASE13_LAYOUT)/6_route_drc.rpt
 	@cp $(RELEASE13_START_LAYOUT)/4_place.log $(RELEASE13_LAYOUT)/4_place.log
+	@rm -f $(RELEASE13_FINAL).fingerprint
 
 # The GDS is merged by the final rule of the layout, run in the release's tree. That make call takes the DEF as old,
 # so the GDS goes first, or it would count as up to date.
