@@ -317,9 +317,11 @@ signoff-supercluster_builder: signoff-cluster_tile signoff-cluster_merger top-pi
 top-pin-order: final-supercluster_builder
 	$(MAKE) pin-order
 
+# Release 1.3's marker check reads the markers of its whole run, so it follows that run's make call.
 .PHONY: signoff
 signoff: signoff-supercluster_builder
-	$(MAKE) -k $(OWN_CHECKS) $(RELEASE13_SIGNOFF_STEPS)
+	@status=0; $(MAKE) -k $(OWN_CHECKS) $(RELEASE13_SIGNOFF_STEPS) || status=1; \
+	  $(MAKE) release13-drc-markers || status=1; exit $$status
 
 # At the top the deck reads inside the tiles' SRAM stand-ins, which have no layout (signoff/pending). For that one
 # rule, every marker of the top's whole run must lie over an SRAM.
