@@ -362,4 +362,4 @@ Open items
   about 0.7 of the estimated resistance (24.4 of the 26.2 ps), and the top's 106 spare flops on the tree add 10 ps of
   it (runs/top_clock_arrival.rst). The fix, planned for the next full layout, prices the top's clock nets on M6 and
   M7 and adds buffers ahead of the root until the own registers' estimate reaches 450 ps; a trial read 451.0 ps
-  flat. Release 1.3 keeps release 1.2's base layers and tree, so the item stands there too.
+  flat. Release 1.3 keeps release 1.2's base layers and tree, so the item stands there too, at 413.7 ps.

@@ -6,7 +6,7 @@ Release 1.3 of the supercluster builder is the first change made on release 1.2'
 has zeroed a tower, and the identity register reads revision 4. Its partitions and their layouts are release 1.2's. Its
 top is release 1.2's top, rebuilt from main and checked against the committed fingerprints, with a scripted metal-only
 stage (eco/release_1_3/). The figures come from one ``make signoff`` and one ``make handoff`` in a clean checkout of
-the release commit, run 7 of runs/signoff_release.rst, and from ``signoff run --release`` on each configuration.
+the release commit ``29bee5f``, run 7 of runs/signoff_release.rst.
 
 What changed
 ------------
@@ -61,11 +61,20 @@ Verdicts
 =================================== ======================================== ===========================================
 Configuration                       make signoff (run 7)                     signoff run --release
 =================================== ======================================== ===========================================
-cluster_tile                        RUN7                                     RUN7
-cluster_merger                      RUN7                                     RUN7
-supercluster_builder (release 1.2)  RUN7                                     RUN7
-supercluster_builder_release_1_3    RUN7                                     RUN7
+cluster_tile                        SIGNOFF PASS                             SIGNOFF PASS
+cluster_merger                      SIGNOFF PASS                             SIGNOFF PASS
+supercluster_builder (release 1.2)  SIGNOFF OPEN, open: drc                  SIGNOFF FAIL, failed: drc (run 6)
+supercluster_builder_release_1_3    SIGNOFF OPEN, open: drc                  not ended when this was written; it can't
+                                                                             pass while the drc row is open
 =================================== ======================================== ===========================================
+
+The partitions are signed off, and their layouts are release 1.2's. Neither top is: each is open only on the
+``tool:`` row of drc rule M4.W.3 over the tiles' SRAM stand-ins (900 markers at release 1.2's top, 888 at release
+1.3's, every one over a stand-in, which ``make check-top-drc-markers`` and ``make release13-drc-markers`` check). With
+``--release`` nothing may be open, so a top fails there on that row alone. The partitions' ``--release`` runs were made
+on the build of the layout inputs, whose fingerprints equal run 7's. Every own check passed; release 1.3's marker check
+failed in make signoff only because it ran ahead of the release's sign-off, and passed after it
+(runs/signoff_release.rst, run 7).
 
 Targets against measured figures
 --------------------------------
@@ -73,18 +82,18 @@ Targets against measured figures
 ================================= ========================= ============================================================
 Target                            Limit                     Release 1.3 (run 7)
 ================================= ========================= ============================================================
-Cells added, moved, removed,      0 each                    RUN7
+Cells added, moved, removed,      0 each                    0, 0, 0, 0
 resized
-Nets rerouted                     at most 60                RUN7
-Frozen layers                     V7, M8, V8, M9 unchanged  RUN7
-Event interval, latency           324 and 648 cycles        RUN7
-Setup, sign-off, SS               no negative slack         RUN7
-Hold, sign-off, SS and FF         no negative slack         RUN7
-Flat setup and hold, SS and FF    no negative slack         RUN7
-Insertion, skew at port registers 650 ps, 120 ps            RUN7
-Mean clock arrivals (spec.)       450 +/- 25 ps at SS       RUN7
-Top's share into the tiles        400 ps at SS, 30 at FF    RUN7
-Static IR drop, top               2%                        RUN7
+Nets rerouted                     at most 60                56
+Frozen layers                     V7, M8, V8, M9 unchanged  unchanged; base layers and clock tree as in release 1.2
+Event interval, latency           324 and 648 cycles        324 and 407 cycles
+Setup, sign-off, SS               no negative slack         +59.4 ps
+Hold, sign-off, SS and FF         no negative slack         +30.1 ps at SS, +13.2 ps at FF
+Flat setup and hold, SS and FF    no negative slack         no endpoint misses
+Insertion, skew at port registers 650 ps, 120 ps            453.9 ps, 40.4 ps at SS
+Mean clock arrivals (spec.)       450 +/- 25 ps at SS       partitions 433.3 to 438.4 ps; own registers 413.7 ps (Open)
+Top's share into the tiles        400 ps at SS, 30 at FF    308.3 ps at SS, at least 32.4 ps at FF
+Static IR drop, top               2%                        1.22% (242.3 mW, workload at TT)
 ================================= ========================= ============================================================
 
 Open items
@@ -93,7 +102,7 @@ Open items
 - The top's drc on rule M4.W.3 (signoff/pending, a ``tool:`` row for release 1.2's top and one for release 1.3's), as
   in every release since 1.0.
 - The SRAMs are the kit's stand-ins with a typical timing view only, so the figures that rest on them are estimates.
-- The top's own registers' mean clock arrival at SS (RUN7 ps against 425 to 475 ps). The cause is found, and the fix
+- The top's own registers' mean clock arrival at SS (413.7 ps against 425 to 475 ps). The cause is found, and the fix
   waits for a new layout, since release 1.3 keeps release 1.2's tree.
 - Three changes of the flag's logic survive the bench: a clear that wins over a set at the same edge, and a set one
   edge early or late. No stimulus can put a status clear at the edge of a set or the one after, and the

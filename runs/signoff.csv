@@ -41,3 +41,17 @@ supercluster_builder,setup_slack_ns,0.059971
 supercluster_builder,synth_cells,3608
 supercluster_builder,timed_endpoints,18878
 supercluster_builder,wire_length_um,328516
+supercluster_builder_release_1_3,bench_event_interval_cycles,324
+supercluster_builder_release_1_3,bench_latency_cycles,407
+supercluster_builder_release_1_3,cell_area_um2,1242.3
+supercluster_builder_release_1_3,core_area_um2,126984
+supercluster_builder_release_1_3,die_area_um2,130096
+supercluster_builder_release_1_3,excepted_endpoints,268
+supercluster_builder_release_1_3,exceptions,2
+supercluster_builder_release_1_3,hold_slack_ns,0.013189
+supercluster_builder_release_1_3,period_ns,0.693
+supercluster_builder_release_1_3,power_mw,242.34
+supercluster_builder_release_1_3,setup_slack_ns,0.059449
+supercluster_builder_release_1_3,synth_cells,3615
+supercluster_builder_release_1_3,timed_endpoints,18884
+supercluster_builder_release_1_3,wire_length_um,329233

@@ -265,3 +265,79 @@ hold +7.0 ps, 19.9 mW, IR drop 0.71%. The top: setup +60.0 ps, hold +13.2 ps, 24
 
 A release admits no pending row, so the top can't pass it while the M4.W.3 row is open; its 900 markers are those of
 the whole run, every one over an SRAM stand-in.
+
+Run 7 (commit ``29bee5f``, release 1.3)
+----------------------------------------
+
+``make -j 2 signoff THREADS=6 SIGNOFF_RECORD=--record``, then ``make handoff THREADS=6``, in a fresh clone of release
+1.3's commit with an empty build folder, the layout at its pinned six threads and the metal-only stage at its pinned
+four. make signoff ended after 164 minutes with exit code 2, and make handoff with exit code 0::
+
+   SIGNOFF PASS cluster_merger: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS cluster_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN supercluster_builder (not signed off): 29 passed; open: drc; not applicable: frozen, antenna, faults, record
+   fail rule/M4.W.3: 900 of 'M4 vertical width may not be an even integer multiple of its minimum width' ...
+   SIGNOFF OPEN supercluster_builder_release_1_3 (not signed off): 30 passed; open: drc; not applicable: antenna, faults, record
+   fail rule/M4.W.3: 888 of 'M4 vertical width may not be an even integer multiple of its minimum width' ...
+   fingerprint: supercluster_builder equals doc/fingerprint_supercluster_builder.txt (56410 instances, ...)
+   fingerprint: supercluster_builder equals doc/release_1_3/fingerprint_supercluster_builder.txt (56410 instances, ...)
+   release 1.3 thread trial: the stage at 6 threads is refused, as it must be
+   release 1.3 equivalence: the final netlist differs from release 1.2's RTL, as it must
+
+Every level's rebuilt layout equals its committed fingerprint, wires included, so the clean checkout rebuilt release
+1.2's base exactly, and the stage then gave release 1.3's committed fingerprint. The partitions' and release 1.2's
+top's figures written by ``--record`` equal those of run 6 (runs/signoff.csv did not change for them). The M4.W.3
+row of release 1.2's top was tried again and failed as before, with the same 900 markers.
+
+The exit code comes from one own check. make signoff's last call runs the own checks and release 1.3's steps in a
+sub-make that shares the run's two job slots, and release 1.3's marker check, which had no order against release
+1.3's sign-off, ran ahead of it while the release's final DEF was not yet written::
+
+   check_drc_markers: FAIL no build/eco/release_1_3/build/supercluster_builder/final/supercluster_builder.def
+
+Run by hand in the same tree once make handoff had ended, it passed::
+
+   check_drc_markers: 888 M4.W.3 markers, 17 SRAM footprints
+   check_drc_markers: PASS
+
+make signoff now runs the marker check in a make call of its own after the rest (commit after ``29bee5f``). Every
+other check of the run passed.
+
+================================================ =====================================================================
+Own check                                        Result
+================================================ =====================================================================
+release 1.2: every check of run 6                pass, with run 6's figures (floorplan and scan rules, reset-X,
+                                                 exchange latency, scan shift, routed gate, shares, flat timing,
+                                                 budgets, clock slew, equivalence, marker check, event count, spares
+                                                 and their fault trial, fingerprints)
+release13-stage                                  56 nets changed, 0 router violations, setup +60.6 ps at SS and hold
+                                                 +13.2 ps at FF after, revision 4
+release13-equiv, release13-equiv-start           equivalent to the patched RTL after a four-cycle reset; not
+                                                 equivalent to release 1.2's RTL, as it must be
+release13-test                                   model self-test 11 of 11, cases equal to the model's
+release13-checks                                 on release 1.3's final layout: floorplan and scan rules, reset-X
+                                                 (revision 4, status bit 6 known), exchange latency, scan shift
+                                                 through the top's 8 chains, routed gate at SS and FF, shares, flat
+                                                 timing at SS and FF in both modes, budgets, clock slew, equivalence,
+                                                 event count, spares with the 22 taken into use left out, pin order
+release13-drc-markers                            failed in make signoff, run ahead of release 1.3's sign-off; pass by
+                                                 hand after it: all 888 M4.W.3 markers over the 17 SRAM stand-ins
+release13-fingerprint, release13-threads-trial   equal; the stage at six threads refused on its thread count
+release13-mask-list                              V1 to V6 and M2 to M7 differ, nothing else
+================================================ =====================================================================
+
+Release 1.3's whole run reads setup +59.4 ps at SS, hold +13.2 ps at FF and +30.1 ps at SS, 242.3 mW, IR drop
+1.22%, 56 nets rerouted and no cell added, moved, removed or resized, the bench's event interval 324 and latency 407
+cycles, as release 1.2's top within a tenth of a picosecond. make handoff wrote release 1.2's three levels and
+release 1.3's top (build/handoff/release_1_3/supercluster_builder, 14 files with the mask list and both spare tables).
+
+``signoff run --release`` was run on the build of the layout inputs, whose fingerprints equal those of this run:
+
+::
+
+   SIGNOFF PASS cluster_merger: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cluster_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Release 1.2's top was not run with ``--release`` again: run 6 failed it on the M4.W.3 row alone, on the same layout.
+Release 1.3's top can't pass it either, since a release admits no pending row and its M4.W.3 row is open. Its
+``--release`` run was started on that build and had not ended when these records were written.
