@@ -194,9 +194,10 @@ def describe(stream, end):
     notes = stream.notes
     lines.append("  framing %s" % (notes["framing"] or "-"))
     lines.append("  packet errors %s" % (notes["packet"] or "-"))
-    lines.append("  reads %d (dropped %d), writes by target %s, resets %s, discarded words %d, F %02x, end %d"
+    lines.append("  reads %d (dropped %d), writes by target %s, resets %s, discarded words %d, masked words %d, "
+                 "F %02x, end %d"
                  % (notes["reads"], notes["dropped_reads"], notes["writes"], notes["resets"] or "-",
-                    notes["discarded_words"], stream.final_flags, end))
+                    notes["discarded_words"], notes["masked_words"], stream.final_flags, end))
     return "\n".join(lines)
 
 
@@ -1182,7 +1183,9 @@ def outcome_of(towers, register, window):
 def case_mask():
     rng = random.Random(12012)
     stim = Stimulus("mask", "masked towers at seeds, tile edges, corners, the phi wrap and plateaus, every tower "
-                            "masked, the mask set and cleared next to an sof and an event's last word, reset")
+                            "masked, the mask set and cleared next to an sof and an event's last word, reset; the "
+                            "masked flag from a flagged tower, the mask written next to an sof, the mask off, a close "
+                            "event and packets, short and cut events, a clear next to a set, reset in a flagged event")
     register = thresholds(10, 3)
     masked = register | model.MASK_ENABLE
     window = [0x21] * 64
@@ -1253,13 +1256,127 @@ def case_mask():
           != outcome_of(masked_by(geometry[0], 15), model.THRESHOLDS_RESET, window),
           "the mask changes the event after the reset")
     stim.event(geometry[0])
+    stim.idle(SETTLE)
+
+    # The bench takes twelve runs at most, so the masked flag's steps follow in this case.
+    masked_flag_steps(stim)
     stim.finish()
 
-    _, stream = model.run_stream(stim.items, SWEEP_ROWS)
+    lines, stream = model.run_stream(stim.items, SWEEP_ROWS)
     enabled = [record.config.mask_enable for record in stream.events]
-    check(enabled == [True] * 5 + [False, True, False, True, False],
-          "mask in force at each sof %s" % "".join("1" if bit else "0" for bit in enabled))
+    check(enabled[:10] == [True] * 5 + [False, True, False, True, False],
+          "mask in force at each sof %s" % "".join("1" if bit else "0" for bit in enabled[:10]))
+    check_masked_flag(lines, enabled[10:], 2)
     return stim
+
+
+# MASKED FLAG
+# Every step ends with a status read. The towers flagged in bit 15 carry an ET of 200, so the output words also show
+# whether the mask was in force.
+EVERY_TOWER = sum(model.MASK_FLAG << 16 * i for i in range(8))
+
+
+def flagged_event(rng, places):
+    """Two showers whose towers carry flag bits 10 to 14, and a flagged tower at each (word, tower) place."""
+    towers = blank()
+    for peak in (400, 150):
+        shower(towers, rng, rng.randrange(2, 30), rng.randrange(4, 68), peak, 0.3, 2)
+    for row in towers:
+        for eta, tower in enumerate(row):
+            if tower:
+                row[eta] = tower | PLAIN_FLAGS << 10
+    for word, tower in places:
+        put(towers, 8 * (word % 4) + tower, word // 4, 200, MASKED_FLAGS)
+    return towers
+
+
+def read_status(stim):
+    stim.read(TARGET_CONTROL, 1, 1)
+    stim.idle(150)
+
+
+def masked_flag_steps(stim):
+    rng = random.Random(13013)
+    register = thresholds(10, 3)
+    masked = register | model.MASK_ENABLE
+    calibration = varied_calibration(rng)
+    preamble(stim, rng, register, None, calibration)
+    stim.read(TARGET_CONTROL, 0, 4)
+    stim.idle(150)
+
+    # mask off, then set and cleared by writes whose payload is in the cycle before the sof
+    stim.event(flagged_event(rng, [(37 * tower, tower) for tower in range(8)]))
+    read_status(stim)
+    stim.write(TARGET_CONTROL, 0, [masked])
+    stim.event(flagged_event(rng, [(0, 2)]))
+    read_status(stim)
+    stim.write(TARGET_CONTROL, 1, [model.FLAG_MASKED])
+    stim.event(flagged_event(rng, [(287, 5)]))
+    read_status(stim)
+    stim.write(TARGET_CONTROL, 1, [model.FLAG_MASKED])
+    stim.idle(10)
+    stim.write(TARGET_CONTROL, 0, [register])
+    stim.event(flagged_event(rng, [(0, 7)]))
+    read_status(stim)
+
+    # An event too close to the last accepted one, then packets whose words have bit 15 set in every tower: a
+    # header has it in bit 127, and the payload items keep their values.
+    stim.write(TARGET_CONTROL, 0, [masked])
+    stim.idle(10)
+    close = stim.event(flagged_event(rng, []))
+    everything = [[model.MASK_FLAG | rng.randint(1, 1023) for _ in range(32)] for _ in range(72)]
+    stim.event(everything, sof=close + model.EVENT_PERIOD - 24)
+    stim.idle(4)
+    for _ in range(3):
+        stim.word(EVERY_TOWER)
+    stim.write(TARGET_CONTROL, 0, [EVERY_TOWER | masked])
+    stim.write(TARGET_CONTROL, 1, [EVERY_TOWER])
+    stim.write(TARGET_WINDOW, 0, [EVERY_TOWER | model.WINDOW_RESET] * 8)
+    upper = EVERY_TOWER >> 32 << 32
+    stim.write(TARGET_CALIBRATION, 64, [upper | word for word in calibration[64:96]])
+    stim.read(TARGET_WINDOW, 0, 8)
+    stim.word(model.header_word(model.OPCODE_WRITE, 3, 0, 2))
+    stim.word(EVERY_TOWER)
+    stim.word(EVERY_TOWER)
+    stim.idle(READ_SPACING)
+    read_status(stim)
+    stim.write(TARGET_CONTROL, 1, [0x7F])
+
+    # short events of four words, one for each tower of a word
+    for tower in range(8):
+        stim.idle(10)
+        stim.event(flagged_event(rng, [(tower % 4, tower)]), words=4)
+        stim.idle(10)
+        read_status(stim)
+        stim.write(TARGET_CONTROL, 1, [model.FLAG_MASKED | model.FLAG_FRAMING])
+
+    # an event cut by the sof of the next, then a status clear in the cycle before the sof of a flagged word 0
+    stim.idle(10)
+    stim.event(flagged_event(rng, [(40, 6)]), words=100)
+    stim.event(flagged_event(rng, []))
+    read_status(stim)
+    stim.write(TARGET_CONTROL, 1, [model.FLAG_FRAMING])
+    stim.idle(10)
+    stim.write(TARGET_CONTROL, 1, [model.FLAG_MASKED])
+    stim.event(flagged_event(rng, [(0, 4)]))
+    read_status(stim)
+
+    # A one-cycle reset in an event whose every word is flagged, with the mask still on. The words go on into the
+    # ingest until the reset reaches it, and no set that they start may outlast the reset.
+    stim.idle(SETTLE)
+    stim.event(flagged_event(rng, [(word, word % 8) for word in range(model.EVENT_WORDS)]), reset_at=100)
+    stim.idle(10)
+    stim.read(TARGET_CONTROL, 0, 4)
+    stim.idle(150)
+
+
+def check_masked_flag(lines, enabled, earlier_reads):
+    """The status read after each step of the masked flag, past the earlier status reads of the case."""
+    status = [int(line[2:], 16) & 0xFF for line in lines if line.startswith("B 00000001")][earlier_reads:]
+    check(status == [0, 0, 0x40, 0x40, 0, 0x03] + [0x41] * 8 + [0x41, 0x40, 0],
+          "status after each step %s" % " ".join("%02x" % value for value in status))
+    check(enabled == [False, True, True, False, True, True, True],
+          "mask in force at each accepted sof of the flag's steps %s" % "".join("1" if bit else "0" for bit in enabled))
 
 
 CASES = {

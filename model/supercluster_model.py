@@ -27,7 +27,7 @@ THRESHOLDS_RESET = 0x00010004
 THRESHOLDS_MASK = 0x83FF03FF
 MASK_ENABLE = 1 << 31
 WINDOW_RESET = 0x21
-IDENTITY_BASE = 0x5CB00300
+IDENTITY_BASE = 0x5CB00500
 MASK_FLAG = 1 << 15
 
 FLAG_FRAMING = 1 << 0
@@ -35,6 +35,8 @@ FLAG_PACKET = 1 << 1
 FLAG_SEED_OVERFLOW = 1 << 2
 FLAG_SC_OVERFLOW = 1 << 4
 FLAG_SWEEP_LIMIT = 1 << 5
+FLAG_MASKED = 1 << 6
+STATUS_PORTS = 0x3F
 
 # Assumed bounds for the stream checks. Outputs of an event leave within this many cycles of its
 # last word, and reset reaches the ingest this many cycles after rst_n falls.
@@ -484,7 +486,7 @@ class _FlagLog:
 
     def value(self, low, high):
         value = 0
-        for n in range(6):
+        for n in range(7):
             bit = 1 << n
             first = self._bit(bit, low)
             last = self._bit(bit, high)
@@ -507,7 +509,7 @@ class Stream:
         self.events = []
         self.reads = []
         self.notes = {"framing": {}, "packet": {}, "resets": [], "dropped_reads": 0, "reads": 0,
-                      "writes": {}, "discarded_words": 0}
+                      "writes": {}, "discarded_words": 0, "masked_words": 0}
         self._new_segment(0)
 
     def _new_segment(self, start):
@@ -552,7 +554,7 @@ class Stream:
                 self._framing(cycle, "sof inside event")
                 self._start_event(cycle, data)
                 return
-            self.event_words.append(data)
+            self._event_word(cycle, data)
             if len(self.event_words) == EVENT_WORDS:
                 self._complete_event(cycle)
             return
@@ -583,11 +585,23 @@ class Stream:
             self.first_sof = cycle
         self.mode = "event"
         self.event_sof = cycle
-        self.event_words = [data]
+        self.event_words = []
+        self.event_spaced = self.last_started_sof is None or cycle - self.last_started_sof >= EVENT_PERIOD
+        self.event_masked = bool(self.thresholds & MASK_ENABLE)
+        self._event_word(cycle, data)
+
+    # The masked flag is set at the edge at which a framing error of the same word would be, so it is logged at the
+    # word's own cycle, as that error is. The words of an event that is too close are never written to the tiles and
+    # never set it.
+    def _event_word(self, cycle, data):
+        self.event_words.append(data)
+        if self.event_spaced and self.event_masked and any(data >> (16 * i) & MASK_FLAG for i in range(8)):
+            self.segment["flags"].set(FLAG_MASKED, cycle)
+            self.notes["masked_words"] += 1
 
     def _complete_event(self, cycle):
         sof = self.event_sof
-        if self.last_started_sof is not None and sof - self.last_started_sof < EVENT_PERIOD:
+        if not self.event_spaced:
             self._framing(cycle, "events closer than 324 cycles")
             self.mode = "hunt"
             return
@@ -660,7 +674,7 @@ class Stream:
                 self.thresholds = item & THRESHOLDS_MASK
                 self.segment["threshold_log"].append((cycle, self.thresholds))
             elif address == 1:
-                self.segment["flags"].clear(item & 0x3F, cycle + 1)
+                self.segment["flags"].clear(item & 0x7F, cycle + 1)
         elif packet["target"] == TARGET_WINDOW:
             self.window[address] = item & 0xFF
             self.segment["window_log"].append((cycle, address, item & 0xFF))
@@ -786,7 +800,7 @@ class Stream:
             lines.extend(item[3] for item in timed)
             if segment["reset"] is not None:
                 lines.append("X %d" % segment["reset"])
-        final = self.segments[-1]["flags"].value(end, end)
+        final = self.segments[-1]["flags"].value(end, end) & STATUS_PORTS
         lines.append("F %02x" % final)
         self.final_flags = final
         return lines

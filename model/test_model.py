@@ -297,15 +297,63 @@ def test_mask_stream():
     masked = ["S %016x" % sc_word(40, 40, 4, 1, 1)]
     plain = ["S %016x" % sc_word(130, 130, 3, 0, 1)]
     assert [record.config.mask_enable for record in stream.events] == [True, False, True, False]
-    assert lines == (["B %016x" % 0x00010004, "B %016x" % (1 << 32), "B %016x" % (2 << 32 | 0x5CB00302)]
+    assert lines == (["B %016x" % 0x00010004, "B %016x" % (1 << 32 | 0x40), "B %016x" % (2 << 32 | 0x5CB00502)]
                      + masked + ["T %016x 687" % trailer(0, 1, 1)] + plain + ["T %016x 1011" % trailer(1, 1, 2)]
                      + masked + ["T %016x 1335" % trailer(2, 1, 1), "X 2100"] + ["B %016x" % 0x00010004]
                      + plain + ["T %016x 2587" % trailer(0, 1, 2), "F 00"]), lines
 
 
+# MASKED FLAG
+def status_read(cycle):
+    return [("W", cycle, 0, model.header_word(model.OPCODE_READ, model.TARGET_CONTROL, 1, 1))]
+
+
+def test_masked_flag():
+    # Bit 6 is set in the cycle of a flagged word written with the mask in force, and a clear in that same cycle
+    # loses. Packet words, too-close events and events without the mask leave it clear.
+    tower_5 = blank()
+    tower_5[20][13] = model.MASK_FLAG
+    word_0 = blank()
+    word_0[0][7] = model.MASK_FLAG
+    everything = [[model.MASK_FLAG] * 32 for _ in range(72)]
+    every_tower = sum(model.MASK_FLAG << 16 * i for i in range(8))
+    masked = model.MASK_ENABLE | 0x00010004
+    short = [("W", 2020 + w, int(w == 0), every_tower * (w == 3)) for w in range(5)]
+    cut = event_items(2300, blank())[:50]
+    cut[40] = ("W", 2340, 0, model.MASK_FLAG << 48)
+
+    stimulus = write_items(0, 0, masked) + event_items(10, tower_5) + status_read(400)
+    stimulus += write_items(520, 1, model.FLAG_MASKED) + event_items(522, word_0) + status_read(900)
+    stimulus += write_items(1020, 1, model.FLAG_MASKED) + status_read(1100)
+    stimulus += event_items(1220, blank()) + event_items(1520, everything)
+    stimulus += [("W", 1810, 0, every_tower)] + write_items(1811, 0, every_tower | masked) + status_read(1900)
+    stimulus += short + status_read(2100)
+    stimulus += write_items(2220, 1, 0x7F) + cut + event_items(2350, blank()) + status_read(2700)
+    stimulus += write_items(2820, 1, 0x7F) + write_items(2830, 0, 0x00010004) + event_items(2900, everything)
+    stimulus += status_read(3200)
+    stimulus += write_items(3320, 0, masked) + event_items(3400, word_0) + status_read(3700)
+    stimulus += [("R", 3820, 1)] + status_read(3830) + [("E", 4000)]
+    lines, stream = model.run_stream(stimulus)
+    reads = [line for line in lines if line.startswith("B ")]
+    assert reads == ["B %016x" % (1 << 32 | value) for value in (0x40, 0x40, 0, 0x01, 0x41, 0x41, 0, 0x40, 0)], reads
+    sets = [low for low, high, bits in stream.segments[0]["flags"].sets if bits == model.FLAG_MASKED]
+    assert sets == [91, 522, 2023, 2340, 3400] and stream.notes["masked_words"] == 5, sets
+
+    # A read that may be served on either side of the set is refused, and the F line leaves bit 6 out.
+    stimulus = write_items(0, 0, masked) + status_read(5) + event_items(20, word_0) + [("E", 1100)]
+    try:
+        model.run_stream(stimulus)
+    except model.Ambiguous as error:
+        assert "status bit 6" in str(error), error
+    else:
+        raise AssertionError("a read across the masked flag's set was not refused")
+    lines, stream = model.run_stream(write_items(0, 0, masked) + event_items(20, word_0) + [("E", 1100)])
+    assert lines[-1] == "F 00" and stream.segments[0]["flags"].value(1100, 1100) == model.FLAG_MASKED, lines
+
+
 TESTS = [test_single_tower, test_plateau_across_tile_edge, test_cluster_across_phi_wrap, test_seed_tie_order,
          test_sweep_stop_rule, test_equal_indices_from_two_neighbours, test_stream_framing, test_tower_mask,
-         test_mask_stream]
+         test_mask_stream, test_masked_flag]
 
 
 # RELEASE 1.0 CASES
@@ -362,7 +410,7 @@ def allowed_difference(old, new, bit_31):
     if old_word >> 32 != new_word >> 32:
         return False
     if old_word >> 32 == 2:
-        return old_word & 0xFFFFFF00 == 0x5CB00100 and new_word & 0xFFFFFF00 == 0x5CB00300 and old_word & 0xFF == new_word & 0xFF
+        return old_word & 0xFFFFFF00 == 0x5CB00100 and new_word & 0xFFFFFF00 == 0x5CB00500 and old_word & 0xFF == new_word & 0xFF
     return old_word >> 32 == 0 and bit_31 and old_word ^ new_word == 1 << 31
 
 

@@ -42,6 +42,7 @@ module supercluster_builder
   logic [127:0] word_data;
   logic         packet_word;
   logic         event_write;
+  logic         flagged_write;
   logic [1:0]   event_tile;
   logic [5:0]   event_row;
   logic         event_half;
@@ -62,6 +63,7 @@ module supercluster_builder
     .word_data(word_data),
     .packet_word(packet_word),
     .event_write(event_write),
+    .flagged_write(flagged_write),
     .event_tile(event_tile),
     .event_row(event_row),
     .event_half(event_half),
@@ -128,6 +130,7 @@ module supercluster_builder
     .packet_error(packet_error),
     .event_flags(event_flags),
     .event_complete(event_complete),
+    .flagged_write(flagged_write),
     .read_address(control_address),
     .seed_threshold(seed_threshold),
     .neighbour_threshold(neighbour_threshold),

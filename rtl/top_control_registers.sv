@@ -11,6 +11,7 @@ module top_control_registers
   input  logic        packet_error,
   input  logic [2:0]  event_flags,      // seed overflow, supercluster overflow, sweep limit
   input  logic        event_complete,
+  input  logic        flagged_write,    // the last event word had bit 15 set in a tower
   input  logic [1:0]  read_address,
 
   output logic [9:0]  seed_threshold,
@@ -20,12 +21,13 @@ module top_control_registers
   output logic [31:0] read_data
 );
 
-  localparam logic [7:0] REVISION = 8'd3;
+  localparam logic [7:0] REVISION = 8'd5;
 
   logic [7:0]  revision;
   logic [31:0] identity_word;
 
-  logic [5:0]  status_clear;
+  logic        masked;
+  logic [6:0]  status_clear;
   logic [5:0]  status_set;
   logic [4:0]  sticky;
   logic [31:0] events;
@@ -45,7 +47,7 @@ module top_control_registers
 
   // STATUS
   // A flag raised in the cycle of a clear stays set.
-  assign status_clear = (control_write && write_address == 2'd1) ? write_data[5:0] : 6'd0;
+  assign status_clear = (control_write && write_address == 2'd1) ? write_data[6:0] : 7'd0;
   // Bit 3 is reserved and reads as zero.
   assign status_set = {event_flags[2:1], 1'b0, event_flags[0], packet_error, framing_error};
 
@@ -58,6 +60,17 @@ module top_control_registers
   end
 
   assign status = {sticky[4:3], 1'b0, sticky[2:0]};
+
+  // MASKED TOWERS
+  // The ingest registers the flagged word once, so that it meets mask_enable in the cycle in which the tile registers
+  // apply the mask to the same word. A write just before an sof has reached the register by then.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      masked <= 1'b0;
+    end else begin
+      masked <= (masked & ~status_clear[6]) | (flagged_write & mask_enable);
+    end
+  end
 
   // EVENT COUNT
   always_ff @(posedge clk) begin
@@ -82,7 +95,7 @@ module top_control_registers
   always_comb begin
     case (read_address)
       2'd0: read_data = {mask_enable, 5'd0, neighbour_threshold, 6'd0, seed_threshold};
-      2'd1: read_data = {26'd0, status};
+      2'd1: read_data = {25'd0, masked, status};
       2'd2: read_data = identity_word;
       default: read_data = events;
     endcase

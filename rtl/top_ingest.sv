@@ -12,6 +12,7 @@ module top_ingest
   output logic [127:0] word_data,
   output logic         packet_word,      // valid word outside an event
   output logic         event_write,      // event word for the tiles
+  output logic         flagged_write,    // registered: an event word with bit 15 set in a tower
   output logic [1:0]   event_tile,
   output logic [5:0]   event_row,
   output logic         event_half,
@@ -40,6 +41,9 @@ module top_ingest
   logic       spaced;
   logic       continue_word;
   logic       last_word;
+  logic [7:0] tower_flags;     // bit 15 of each tower of the registered word
+  logic       word_written;    // the last word went to the tiles
+  logic       word_flagged;    // the last word had bit 15 set in a tower
 
   // PIN REGISTERS
   always_ff @(posedge clk) begin
@@ -65,6 +69,20 @@ module top_ingest
   assign packet_word = word_valid & ~word_sof & ~in_event;
   assign last_word = continue_word & (block == 2'd3) & upper & (row == 6'd0);
   assign event_accept = last_word & spacing_ok;
+
+  // FLAGGED TOWERS
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      tower_flags[i] = word_data[16*i+15];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    word_written <= event_write;
+    word_flagged <= |tower_flags;
+  end
+
+  assign flagged_write = word_written & word_flagged;
   assign event_framing = (in_event & ~word_valid) | (in_event & event_start) | (last_word & ~spacing_ok);
 
   // TILE ORDER OF THIS WORD

@@ -282,6 +282,11 @@ module supercluster_builder_tb;
             fail($sformatf("%s line %0d: bad F line", path, line_number));
             break;
           end
+          // Bit 3 is reserved and bit 6 (masked towers) has no sb_ port, so the F line cannot hold them.
+          if (first[63:6] != '0 || first[3]) begin
+            fail($sformatf("%s line %0d: F line %h sets a status bit without an sb_ port", path, line_number, first));
+            break;
+          end
           final_flags = first[5:0];
           have_final_flags = 1'b1;
         end
@@ -366,6 +371,7 @@ module supercluster_builder_tb;
   endfunction
 
   // STATUS WRITES
+  // Only bits 5:0 are tracked. Bit 6 has no port and is checked in the readback words alone.
   int status_skip = -1;         // payload words before the status item, -1 when no write is pending
   int clear_from [6];
   int clear_until [6];

@@ -7,8 +7,7 @@ module reset_x_tb;
   localparam int UNKNOWN_CYCLES = 3;    // rst_n unknown, every register still X
   localparam int RESET_CYCLES = 2;      // one cycle is the minimum
   localparam int RESET_DEPTH = 4;       // rst_n port to every register
-  localparam int PACKET_CYCLE = 2;      // counted from the first ready cycle, one read a cycle
-  localparam logic [7:0] TOP_REVISION = 8'd3;
+  localparam logic [7:0] TOP_REVISION = 8'd5;
   localparam int EVENT_CYCLE = 8;
   localparam int RUN_CYCLES = 900;      // from the first ready cycle, past the event's trailer
   localparam int REPORT_LIMIT = 20;
@@ -78,10 +77,14 @@ module reset_x_tb;
     return word;
   endfunction
 
-  // A read of one control register, one item: the thresholds with mask_enable, then the identity
-  localparam logic [15:0] READ_ADDRESSES [2] = '{16'd0, 16'd2};
-  localparam logic [31:0] READ_VALUES [2] = '{{6'd0, NEIGHBOUR_THRESHOLD_RESET, 6'd0, SEED_THRESHOLD_RESET},
-                                              {IDENTITY, TOP_REVISION, 8'(SWEEP_ROWS)}};
+  // Reads of one control register each, counted from the first ready cycle: the thresholds with mask_enable, the
+  // status and the identity, then the status again after the trailer. Bit 6 of the status (masked towers) has no
+  // port, so these reads are the only check that it is known.
+  localparam int READS = 4;
+  localparam int READ_CYCLES [READS] = '{2, 3, 4, 860};
+  localparam logic [15:0] READ_ADDRESSES [READS] = '{16'd0, 16'd1, 16'd2, 16'd1};
+  localparam logic [31:0] READ_VALUES [READS] = '{{6'd0, NEIGHBOUR_THRESHOLD_RESET, 6'd0, SEED_THRESHOLD_RESET},
+                                                  32'd0, {IDENTITY, TOP_REVISION, 8'(SWEEP_ROWS)}, 32'd0};
 
   function automatic logic [127:0] read_header(input int item);
     logic [127:0] word;
@@ -127,7 +130,7 @@ module reset_x_tb;
       trailer_word = sc_data;
     end
     if (sc_valid === 1'b1 && sc_readback === 1'b1) begin
-      if (readbacks >= 2 || sc_data[51:0] !== {4'd0, READ_ADDRESSES[readbacks], READ_VALUES[readbacks]}) begin
+      if (readbacks >= READS || sc_data[51:0] !== {4'd0, READ_ADDRESSES[readbacks], READ_VALUES[readbacks]}) begin
         errors++;
         $error("cycle %0d: readback word %h", cycle, sc_data);
       end
@@ -162,9 +165,11 @@ module reset_x_tb;
       tower_valid = 1'b0;
       tower_sof = 1'b0;
       tower_data = '0;
-      if (cycle == PACKET_CYCLE || cycle == PACKET_CYCLE + 1) begin
-        tower_valid = 1'b1;
-        tower_data = read_header(cycle - PACKET_CYCLE);
+      foreach (READ_CYCLES[i]) begin
+        if (cycle == READ_CYCLES[i]) begin
+          tower_valid = 1'b1;
+          tower_data = read_header(i);
+        end
       end
       if (cycle >= EVENT_CYCLE && cycle < EVENT_CYCLE + EVENT_WORDS) begin
         tower_valid = 1'b1;
@@ -174,14 +179,14 @@ module reset_x_tb;
       @(negedge clk);
     end
 
-    // the run must have carried a trailer and both readback words
+    // the run must have carried a trailer and every readback word
     if (trailers != 1) begin
       errors++;
       $error("%0d trailers, expected one", trailers);
     end
-    if (readbacks != 2) begin
+    if (readbacks != READS) begin
       errors++;
-      $error("%0d readback words, expected two", readbacks);
+      $error("%0d readback words, expected %0d", readbacks, READS);
     end
     $display("RESET-X: reset of %0d cycles from an unknown start, %0d cycles checked, %0d trailer (%h), %0d readbacks",
              RESET_CYCLES, checked, trailers, trailer_word, readbacks);
