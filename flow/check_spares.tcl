@@ -43,7 +43,7 @@ set island_pitch [limit spare_island_pitch ""]
 set distance_limit [limit spare_distance_limit 25.0]
 set share_min [limit spare_share_min 0.9]
 set pair_distance_limit [limit revision_pair_distance 3.0]
-set revision_expected [limit revision_expected 3]
+set revision_expected [limit revision_expected 5]
 set partition_level [expr {$level ne "supercluster_builder"}]
 
 # SPARE KINDS

@@ -14,6 +14,7 @@ proc package_constant {name} {
 
 set level $::env(LEVEL)
 set scan_chains [package_constant $scan_chain_constant($level)]
+set clock_wire_layer $clock_wire_layer_of($level)
 set layout_dir $::env(LAYOUT_DIR)
 set platform_dir $::env(PLATFORM_DIR)
 set partitions {cluster_tile cluster_merger}
@@ -42,9 +43,8 @@ proc read_physical_libraries {{partition_views abstract}} {
 
 # The routing layers of the level, with the layer adjustments up to its top layer
 proc set_level_routing_layers {} {
-  global bottom_routing_layer top_routing_layer routing_adjustment level
-  set layers $bottom_routing_layer-$top_routing_layer($level)
-  set_routing_layers -signal $layers -clock $layers
+  global bottom_routing_layer top_routing_layer routing_adjustment level clock_routing_range
+  set_routing_layers -signal $bottom_routing_layer-$top_routing_layer($level) -clock $clock_routing_range($level)
   set top_level [[[ord::get_db_tech] findLayer $top_routing_layer($level)] getRoutingLevel]
   foreach layer [array names routing_adjustment] {
     if {[[[ord::get_db_tech] findLayer $layer] getRoutingLevel] <= $top_level} {

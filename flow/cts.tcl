@@ -6,7 +6,7 @@ read_sdc $::env(SDC)
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_repair_dont_use
-set_routing_layers -signal M2-$top_routing_layer($level) -clock M2-$top_routing_layer($level)
+set_routing_layers -signal M2-$top_routing_layer($level) -clock $clock_routing_range($level)
 estimate_parasitics -placement
 
 # SRAM CLOCK PINS
@@ -105,6 +105,30 @@ foreach sram [lsort [array names sram_pins]] {
   set count [llength $loads]
   insert_buffer -buffer_cell $sram_clock_buffer -load_pins $loads -buffer_name sram_clkbuf -net_name sram_clk \
     -location [list [microns [expr {$x / $count}]] [microns [expr {$y / $count}]]]
+}
+
+# ROOT BUFFERS
+# The top's own registers lie nearest the root and would reach their clock well before the specification's mean.
+# Buffers between the clock port and the root buffer bring their estimated mean to it, and the partitions are then
+# balanced to that mean.
+if {$level eq "supercluster_builder"} {
+  estimate_parasitics -placement
+  set port [$block findBTerm clk]
+  set box [$port getBBox]
+  set added 0
+  while {$added < $top_root_buffers_most && $top_clock_target - [mean [clock_arrivals]] >= $partition_clock_tolerance} {
+    set loads {}
+    foreach iterm [[$port getNet] getITerms] {
+      lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    insert_buffer -buffer_cell $top_root_buffer -load_pins $loads -buffer_name clkroot -net_name clkroot \
+      -location [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {[$box yMax] + [dbu 2.0]}]]]
+    detailed_placement
+    estimate_parasitics -placement
+    incr added
+  }
+  puts [format "root buffers: %d, own registers' mean %.1f ps against %s ps" $added [mean [clock_arrivals]] \
+    $top_clock_target]
 }
 
 # PARTITION CLOCKS

@@ -7,6 +7,10 @@
 FLAT_INSERTION_LIMIT ?= 650
 FLAT_PARTITION_SKEW_LIMIT ?= 60
 FLAT_PORT_SKEW_LIMIT ?= 120
+# mean clock arrival of the top's own registers and of each partition instance, in ps
+FLAT_MEAN_TARGET_SS ?= 450
+FLAT_MEAN_TARGET_FF ?= 300
+FLAT_MEAN_SPREAD ?= 25
 FLAT_TIMING_DIR = $(BUILD)/supercluster_builder/flat_timing
 flat_timing_inputs = $(foreach level,$(LEVELS),$(BUILD)/$(level)/final/$(level).v $(BUILD)/$(level)/final/$(level).spef)
 
@@ -20,6 +24,7 @@ check-flat-timing-$(1): $(flat_timing_inputs)
 	    SDC=constraints/supercluster_builder_$$$$mode.sdc CHECK_CORNER=$(1) CHECK_MODE=$$$$mode \
 	    FLAT_REPORT=$(FLAT_TIMING_DIR)/flat_timing_$(1).rpt FLAT_INSERTION_LIMIT=$(FLAT_INSERTION_LIMIT) \
 	    FLAT_PARTITION_SKEW_LIMIT=$(FLAT_PARTITION_SKEW_LIMIT) FLAT_PORT_SKEW_LIMIT=$(FLAT_PORT_SKEW_LIMIT) \
+	    FLAT_MEAN_TARGET_$(1)=$(FLAT_MEAN_TARGET_$(1)) FLAT_MEAN_SPREAD=$(FLAT_MEAN_SPREAD) \
 	    $(PNR_EXE) -exit flow/flat_timing.tcl > $$$$log 2>&1; status=$$$$?; \
 	  grep -E '^flat_timing: .*(PASS|FAIL)|^\[ERROR|^Error' $$$$log; \
 	  if ! grep -q "^flat_timing: $(1) $$$$mode PASS$$$$" $$$$log || [ $$$$status -ne 0 ]; then \

@@ -234,9 +234,20 @@ if {![llength $all]} {
 }
 figure insertion_max [tcl::mathfunc::max {*}$all] $::env(FLAT_INSERTION_LIMIT)
 figure insertion_min [tcl::mathfunc::min {*}$all]
+# Every mean arrival, the top's own registers with its spare flops and each partition instance, must lie within the
+# specification's spread of the corner's target.
+set mean_target $::env(FLAT_MEAN_TARGET_$corner)
+set mean_spread $::env(FLAT_MEAN_SPREAD)
 dict for {owner arrivals} $sinks {
   set skew [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
-  figure insertion_mean_$owner [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set average [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  puts $report [format "%s_%s_insertion_mean_%s %.1f" $corner $mode $owner $average]
+  if {abs($average - $mean_target) > $mean_spread} {
+    fail [format "insertion_mean_%s %.1f ps, outside %s +/- %s ps" $owner $average $mean_target $mean_spread]
+  } else {
+    puts [format "flat_timing: %s %s PASS insertion_mean_%s %.1f ps, within %s +/- %s ps" $corner $mode $owner \
+      $average $mean_target $mean_spread]
+  }
   if {$owner eq "top"} {
     figure skew_$owner $skew
   } else {

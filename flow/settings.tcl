@@ -77,7 +77,18 @@ set repair_cap_margin  10     ;# percent of each load limit kept in hand
 set repair_max_fanout  32
 
 # CLOCK TREE
-set clock_wire_layer   M5
+# The tree's estimate prices clock wires by the layers of the clock range. The top's trunks are routed on M6 and M7,
+# which extract at about 0.7 of the resistance that a range from M2 prices, so the top's range is narrowed to them.
+array set clock_routing_range {
+  cluster_tile          M2-M6
+  cluster_merger        M2-M6
+  supercluster_builder  M6-M7
+}
+array set clock_wire_layer_of {
+  cluster_tile          M5
+  cluster_merger        M5
+  supercluster_builder  M7
+}
 set clock_leaf_slew    37.5   ;# ps at the register clock pins, the libraries' own pace; the SDC's limit is 80
 set clock_buffers      {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_root_buffer  BUFx16f_ASAP7_75t_SL
@@ -87,6 +98,9 @@ set sram_clock_buffer  BUFx12f_ASAP7_75t_SL
 set partition_clock_buffer BUFx4_ASAP7_75t_SL
 set partition_clock_tolerance 10   ;# ps, a partition's mean arrival may lead the top's registers by this much
 set partition_clock_buffers_most 8
+set top_clock_target   450    ;# ps at SS, the specification's mean arrival of every level's registers
+set top_root_buffer    BUFx4_ASAP7_75t_SL
+set top_root_buffers_most 4
 
 # TIMING REPAIR
 set setup_margin       25     ;# ps, global routes read the tile's wide accumulator nets about 50 ps slower than placement

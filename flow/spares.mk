@@ -2,7 +2,7 @@
 # The spare islands and, at the top, the revision's tie cells are checked on the final layout. SPARES_ODB names
 # another database of one level instead, such as its placed one or a copy with a fault.
 SPARES_ODB ?=
-REVISION_EXPECTED ?= 3
+REVISION_EXPECTED ?= 5
 SPARE_SHARE_MIN ?=
 SPARE_DISTANCE_LIMIT ?=
 # The spares that a metal-only change took into use, one a line, which the island rules leave out
