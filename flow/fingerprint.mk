@@ -16,7 +16,7 @@ fingerprint_stage_threads = $(strip $(METAL_STAGE_THREADS_$(1)))
 # Versions without the tools' own names, which the committed files never carry
 fingerprint_router_version = $(filter-out $(notdir $(PNR_EXE)),$(PNR_VERSION))
 fingerprint_synthesis_version = $(filter-out $(SYNTH_EXE),$(SYNTH_VERSION))
-fingerprint_settings = threads=$(LAYOUT_THREADS) stage_threads=$(call fingerprint_stage_threads,$(1)) \
+fingerprint_settings = threads=$(call layout_threads,$(1)) stage_threads=$(call fingerprint_stage_threads,$(1)) \
   router=$(fingerprint_router_version) synthesis=$(fingerprint_synthesis_version)
 
 fingerprint_file = $(BUILD)/$(1)/final/$(1).fingerprint
@@ -28,7 +28,7 @@ $(BUILD)/$(1)/fingerprint/inputs.sha256: FORCE
 
 $(call fingerprint_file,$(1)): $(BUILD)/$(1)/final/$(1).def $(BUILD)/$(1)/fingerprint/inputs.sha256
 	python3 flow/fingerprint.py write --level $(1) --def $$< --lef $(FINGERPRINT_TECH_LEF) \
-	  --layout-threads "$(LAYOUT_THREADS)" $$(if $$(call fingerprint_stage_threads,$(1)),--stage-threads \
+	  --layout-threads "$(call layout_threads,$(1))" $$(if $$(call fingerprint_stage_threads,$(1)),--stage-threads \
 	  "$$(call fingerprint_stage_threads,$(1))") --router-version "$$(fingerprint_router_version)" \
 	  --synthesis-version "$$(fingerprint_synthesis_version)" --out $$@ --listing $(call fingerprint_listing,$(1))
 
@@ -47,6 +47,10 @@ record-fingerprint-$(1): $(call fingerprint_file,$(1))
 endef
 $(foreach level,$(LEVELS),$(eval $(call fingerprint_rules,$(level))))
 
+# The top is laid out on the partitions' released layouts, so it starts only when each rebuilt partition equals its
+# committed fingerprint.
+$(BUILD)/supercluster_builder/layout/1_floorplan.sha256: check-fingerprint-cluster_tile check-fingerprint-cluster_merger
+
 .PHONY: fingerprints check-fingerprint-all record-fingerprints
 fingerprints: $(addprefix fingerprint-,$(LEVELS))
 check-fingerprint-all: $(addprefix check-fingerprint-,$(LEVELS))
@@ -54,3 +58,33 @@ check-fingerprint-all: $(addprefix check-fingerprint-,$(LEVELS))
 # Run once, after the release run has built every level's final layout, and commit the files that it writes into
 # FINGERPRINT_DIR. The instance listings stay in the build folder.
 record-fingerprints: $(addprefix record-fingerprint-,$(LEVELS))
+
+# THREAD TRIAL
+# The top laid out again at another thread count, in a tree of its own, must be refused by the gate on its thread
+# count. The tree links the partitions' folders and copies the top's netlist. A stage's stamp names its inputs by
+# path, so every partition result and the netlist are given to make as old files, which it must not remake there.
+TOP_TRIAL_THREADS ?= 4
+TOP_TRIAL_BUILD = $(BUILD)/threads_trial_$(TOP_TRIAL_THREADS)
+top_trial_old = $(TOP_TRIAL_BUILD)/supercluster_builder/synth/supercluster_builder.v \
+  $(foreach p,cluster_tile cluster_merger,check-fingerprint-$(p) \
+    $(subst $(BUILD)/,$(TOP_TRIAL_BUILD)/,$(layout_needs_supercluster_builder) $(layout_routed_views_supercluster_builder) \
+    $(layout_gds_blocks_supercluster_builder)))
+
+.PHONY: top-threads-trial
+top-threads-trial: check-fingerprint-cluster_tile check-fingerprint-cluster_merger \
+  $(BUILD)/supercluster_builder/synth/supercluster_builder.v
+	@rm -rf $(TOP_TRIAL_BUILD) && mkdir -p $(TOP_TRIAL_BUILD)/supercluster_builder
+	@for level in cluster_tile cluster_merger; do ln -s $(abspath $(BUILD))/$$level $(TOP_TRIAL_BUILD)/$$level; done
+	@cp -r $(BUILD)/supercluster_builder/synth $(TOP_TRIAL_BUILD)/supercluster_builder/
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) BUILD=$(TOP_TRIAL_BUILD) \
+	  LAYOUT_THREADS_supercluster_builder=$(TOP_TRIAL_THREADS) FINGERPRINT_LISTING_DIR=$(abspath $(FINGERPRINT_LISTING_DIR)) \
+	  $(addprefix -o ,$(sort $(top_trial_old))) check-fingerprint-supercluster_builder > $(TOP_TRIAL_BUILD).log 2>&1; \
+	  status=$$?; grep -E '^fingerprint: |layout_threads' $(TOP_TRIAL_BUILD).log; \
+	  if grep -E '^LEVEL=cluster_|inputs changed' $(TOP_TRIAL_BUILD).log | grep -q -v 'supercluster_builder/'; then \
+	    echo "thread trial: FAIL, a partition was built again in the trial's tree"; exit 1; fi; \
+	  if [ $$status -ne 0 ] && grep -q 'layout_threads .*committed $(LAYOUT_THREADS), built $(TOP_TRIAL_THREADS)$$' \
+	    $(TOP_TRIAL_BUILD).log; then \
+	    echo "thread trial: the top at $(TOP_TRIAL_THREADS) layout threads is refused, as it must be"; \
+	  else \
+	    tail -n 20 $(TOP_TRIAL_BUILD).log; \
+	    echo "thread trial: FAIL, the gate did not refuse the top at $(TOP_TRIAL_THREADS) layout threads"; exit 1; fi

@@ -9,7 +9,9 @@ LAYOUT_SCRIPTS := flow/common.tcl flow/settings.tcl rtl/supercluster_pkg.sv
 # The router's results depend on its thread count, so a release's layouts are rebuilt only at the count that made
 # them. Every stage's stamp holds the count with the router's version.
 LAYOUT_THREADS ?= 6
-LAYOUT_SETTINGS = $(PNR_VERSION) threads=$(LAYOUT_THREADS)
+# $(call layout_threads,LEVEL): a level's own count, LAYOUT_THREADS_<level>, where one is given
+layout_threads = $(or $(LAYOUT_THREADS_$(1)),$(LAYOUT_THREADS))
+layout_settings = $(PNR_VERSION) threads=$(call layout_threads,$(1))
 
 layout_macros_cluster_tile := fakeregfile_128x64
 layout_macros_cluster_merger := fakeram7_256x32
@@ -26,7 +28,7 @@ layout_needs_supercluster_builder := $(foreach p,cluster_tile cluster_merger,$(B
 
 # $(call layout_env,LEVEL)
 layout_env = LEVEL=$(1) LAYOUT_DIR=$(BUILD)/$(1)/layout BUILD_DIR=$(BUILD) PLATFORM_DIR=$(LAYOUT_PLATFORM) \
-  THREADS=$(LAYOUT_THREADS) ASAP7_VTS="$(LAYOUT_VTS)" MACROS="$(layout_macros_$(1))" NETLIST=$(BUILD)/$(1)/synth/$(1).v \
+  THREADS=$(call layout_threads,$(1)) ASAP7_VTS="$(LAYOUT_VTS)" MACROS="$(layout_macros_$(1))" NETLIST=$(BUILD)/$(1)/synth/$(1).v \
   SDC=constraints/$(1)_func.sdc TILE_DEF=$(BUILD)/cluster_tile/layout/1_floorplan.def
 
 # $(call layout_run,LEVEL,SCRIPT,LOG)
@@ -36,7 +38,7 @@ layout_run = $(call layout_env,$(1)) $(PNR_EXE) -exit $(2) > $(3) 2>&1 || { tail
 define layout_rules
 $(BUILD)/$(1)/layout/1_floorplan.sha256: $(BUILD)/$(1)/synth/$(1).v $(layout_needs_$(1)) FORCE
 	$$(call write_stamp,$(BUILD)/$(1)/synth/$(1).v $(layout_needs_$(1)) flow/floorplan.tcl flow/pins.tcl \
-	  $(layout_floorplan_$(1)) $(LAYOUT_SCRIPTS),$(LAYOUT_VTS) $(LAYOUT_SETTINGS))
+	  $(layout_floorplan_$(1)) $(LAYOUT_SCRIPTS),$(LAYOUT_VTS) $(call layout_settings,$(1)))
 
 $(BUILD)/$(1)/layout/1_floorplan.odb: $(BUILD)/$(1)/layout/1_floorplan.sha256 $(BUILD)/$(1)/synth/$(1).v $(layout_needs_$(1))
 	$$(call layout_run,$(1),flow/floorplan.tcl,$$(@D)/1_floorplan.log)
@@ -44,19 +46,19 @@ $(BUILD)/$(1)/layout/1_floorplan.odb: $(BUILD)/$(1)/layout/1_floorplan.sha256 $(
 $(BUILD)/$(1)/layout/1_floorplan.def: $(BUILD)/$(1)/layout/1_floorplan.odb ;
 
 $(BUILD)/$(1)/layout/2_power_grid.sha256: $(BUILD)/$(1)/layout/1_floorplan.odb FORCE
-	$$(call write_stamp,$$< flow/power_grid.tcl $(LAYOUT_SCRIPTS),$(LAYOUT_SETTINGS))
+	$$(call write_stamp,$$< flow/power_grid.tcl $(LAYOUT_SCRIPTS),$(call layout_settings,$(1)))
 
 $(BUILD)/$(1)/layout/2_power_grid.odb: $(BUILD)/$(1)/layout/2_power_grid.sha256
 	$$(call layout_run,$(1),flow/power_grid.tcl,$$(@D)/2_power_grid.log)
 
 $(BUILD)/$(1)/layout/3_scan_swap.sha256: $(BUILD)/$(1)/layout/2_power_grid.odb FORCE
-	$$(call write_stamp,$$< flow/scan_swap.tcl $(LAYOUT_SCRIPTS),$(LAYOUT_SETTINGS))
+	$$(call write_stamp,$$< flow/scan_swap.tcl $(LAYOUT_SCRIPTS),$(call layout_settings,$(1)))
 
 $(BUILD)/$(1)/layout/3_scan_swap.odb: $(BUILD)/$(1)/layout/3_scan_swap.sha256
 	$$(call layout_run,$(1),flow/scan_swap.tcl,$$(@D)/3_scan_swap.log)
 
 $(BUILD)/$(1)/layout/4_place.sha256: $(BUILD)/$(1)/layout/3_scan_swap.odb FORCE
-	$$(call write_stamp,$$< constraints/$(1)_func.sdc flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/scan_wires.tcl flow/pins.tcl $(LAYOUT_SCRIPTS),$(LAYOUT_SETTINGS))
+	$$(call write_stamp,$$< constraints/$(1)_func.sdc flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/scan_wires.tcl flow/pins.tcl $(LAYOUT_SCRIPTS),$(call layout_settings,$(1)))
 
 $(BUILD)/$(1)/layout/4_place.odb: $(BUILD)/$(1)/layout/4_place.sha256
 	$$(call layout_run,$(1),flow/place.tcl,$$(@D)/4_place.log)
@@ -133,19 +135,19 @@ layout_gds_blocks_supercluster_builder := $(foreach p,cluster_tile cluster_merge
 
 define route_rules
 $(BUILD)/$(1)/layout/5_cts.sha256: $(BUILD)/$(1)/layout/4_place.odb $(layout_routed_views_$(1)) FORCE
-	$$(call write_stamp,$$< $(layout_routed_views_$(1)) constraints/$(1)_func.sdc flow/cts.tcl $(ROUTE_SCRIPTS),$(LAYOUT_SETTINGS))
+	$$(call write_stamp,$$< $(layout_routed_views_$(1)) constraints/$(1)_func.sdc flow/cts.tcl $(ROUTE_SCRIPTS),$(call layout_settings,$(1)))
 
 $(BUILD)/$(1)/layout/5_cts.odb: $(BUILD)/$(1)/layout/5_cts.sha256
 	$$(call layout_run,$(1),flow/cts.tcl,$$(@D)/5_cts.log)
 
 $(BUILD)/$(1)/layout/6_route.sha256: $(BUILD)/$(1)/layout/5_cts.odb FORCE
-	$$(call write_stamp,$$< constraints/$(1)_func.sdc flow/route.tcl $(ROUTE_SCRIPTS),$(LAYOUT_SETTINGS))
+	$$(call write_stamp,$$< constraints/$(1)_func.sdc flow/route.tcl $(ROUTE_SCRIPTS),$(call layout_settings,$(1)))
 
 $(BUILD)/$(1)/layout/6_route.odb: $(BUILD)/$(1)/layout/6_route.sha256
 	$$(call layout_run,$(1),flow/route.tcl,$$(@D)/6_route.log)
 
 $(BUILD)/$(1)/layout/7_final.sha256: $(BUILD)/$(1)/layout/6_route.odb FORCE
-	$$(call write_stamp,$$< flow/finish.tcl $(ROUTE_SCRIPTS),$(LAYOUT_SETTINGS))
+	$$(call write_stamp,$$< flow/finish.tcl $(ROUTE_SCRIPTS),$(call layout_settings,$(1)))
 
 $(BUILD)/$(1)/final/$(1).def: $(BUILD)/$(1)/layout/7_final.sha256
 	$$(call layout_env,$(1)) FINAL_DIR=$(BUILD)/$(1)/final $(PNR_EXE) -exit flow/finish.tcl \
