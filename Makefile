@@ -284,6 +284,7 @@ include flow/flat_timing.mk
 include flow/budgets.mk
 include flow/clock_slew.mk
 include flow/spares.mk
+include flow/access.mk
 
 # HANDOFF, BUDGET TABLES AND PIN ORDER
 include flow/budget_tables.mk
@@ -301,7 +302,8 @@ include eco/release_1_3/release.mk
 SIGNOFF_RECORD ?=
 OWN_CHECKS := check-floorplan-all check-floorplan-final-all check-reset-x check-exchange-latency check-scan-shift-all \
   check-routed-all check-shares-all check-flat-timing check-budgets check-clock-slew-all equiv-all check-top-drc-markers \
-  check-event-count check-event-count-fault check-spares-all check-spares-fault check-fingerprint-all
+  check-event-count check-event-count-fault check-spares-all check-spares-fault check-access-all check-access-fault \
+  check-fingerprint-all top-threads-trial
 
 define signoff_rules
 .PHONY: signoff-$(1)
