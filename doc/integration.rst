@@ -61,14 +61,15 @@ The root is the ``clk`` pin in the middle of the south edge. The top's tree runs
 the top's own registers and the merger near the root, and reaches the four tile clock pins at the centre of the
 block on mirror-symmetric branches. Each partition's clock pin drives its own tree, and the tile's SRAM clock pins hang
 on its register tree. The clock-path slew is limited to 80 ps at every corner (specification, Clock-path slew), and the
-trees are built aiming at 37.5 ps on their leaves. The worst pins of run 6 read 60.9 ps (tile), 50.9 ps (merger) and
-55.3 ps (top, at its root buffer) at SS (``make check-clock-slew-all``).
+trees are built aiming at 37.5 ps on their leaves. The worst pins of release 1.4 read 60.9 ps (tile), 50.9 ps
+(merger) and 72.1 ps (top, at a leaf buffer) at SS, and 61.4 ps at the top at FF (``make check-clock-slew-all``).
 
-The budgets and the flat run's figures are in the clock latency table below. The top's own registers arrive at 412.9
-ps at SS, 37.1 ps ahead of the 450 ps target and outside the 25 ps that the specification allows around it (Open
-items). The partitions' means lie within it. Insertion is at most 650 ps to every flop
-and SRAM clock pin, and the skew limits are 60 ps in a partition and 120 ps across the hierarchy at the partition port
-registers.
+The top's clock port drives one BUFx4 ahead of the root buffer, which holds the top's own registers back to the 450 ps
+target, and each tile's clock pin has three balancing buffers ahead of it. The top routes its clock trunks on M6 and
+M7. The budgets and the flat run's figures are in the clock latency table below: every mean, the top's own registers
+with their spare flops included, lies within 25 ps of 450 ps at SS and of 300 ps at FF, and ``make check-flat-timing``
+fails outside those ranges. Insertion is at most 650 ps to every flop and SRAM clock pin, and the skew limits are 60 ps
+in a partition and 120 ps across the hierarchy at the partition port registers.
 
 Budgets
 -------
@@ -99,16 +100,16 @@ anywhere in its range, the target plus or minus the distance allowed, and a meas
 from the target. The stated spread is the largest distance of a sink from the level's mean. The measured one is the
 flat run's skew, the latest sink less the earliest, which is at least that distance and at most twice it.
 
-==================== ============= =============== ==================== =============== ====================
+==================== ============= =============== ==================== =============== ===================
 Level                Instance      SS stated (ps)  SS measured (ps)     FF stated (ps)  FF measured (ps)
-==================== ============= =============== ==================== =============== ====================
-cluster_tile         u_tile_0      425 to 475 / 25 438.1 (-11.9) / 24.3 275 to 325 / 25 289.4 (-10.6) / 18.1
-cluster_tile         u_tile_1      425 to 475 / 25 438.4 (-11.6) / 24.3 275 to 325 / 25 289.6 (-10.4) / 18.1
-cluster_tile         u_tile_2      425 to 475 / 25 438.0 (-12.0) / 24.3 275 to 325 / 25 289.5 (-10.5) / 18.1
-cluster_tile         u_tile_3      425 to 475 / 25 437.9 (-12.1) / 24.3 275 to 325 / 25 289.4 (-10.6) / 18.1
-cluster_merger       u_merger      425 to 475 / 25 433.2 (-16.8) / 18.9 275 to 325 / 25 284.2 (-15.8) / 15.1
-supercluster_builder own registers 425 to 475 / 25 412.9 (-37.1) / 21.7 275 to 325 / 25 268.0 (-32.0) / 20.3
-==================== ============= =============== ==================== =============== ====================
+==================== ============= =============== ==================== =============== ===================
+cluster_tile         u_tile_0      425 to 475 / 25 465.1 (+15.1) / 24.3 275 to 325 / 25 307.2 (+7.2) / 18.1
+cluster_tile         u_tile_1      425 to 475 / 25 465.1 (+15.1) / 24.3 275 to 325 / 25 307.2 (+7.2) / 18.1
+cluster_tile         u_tile_2      425 to 475 / 25 465.0 (+15.0) / 24.3 275 to 325 / 25 307.2 (+7.2) / 18.1
+cluster_tile         u_tile_3      425 to 475 / 25 464.9 (+14.9) / 24.3 275 to 325 / 25 307.0 (+7.0) / 18.1
+cluster_merger       u_merger      425 to 475 / 25 467.3 (+17.3) / 18.9 275 to 325 / 25 308.8 (+8.8) / 15.1
+supercluster_builder own registers 425 to 475 / 25 453.0 (+3.0) / 31.3  275 to 325 / 25 290.8 (-9.2) / 28.3
+==================== ============= =============== ==================== =============== ===================
 
 The partitions' own insertion from their clock pins is stated as at most 250 ps at SS and at most 170 ps at FF. At SS
 it is measured as the mean arrival at a partition's sinks from its clock pin, in the session that writes its routed SS
@@ -150,24 +151,24 @@ of none is no bound, and a dash is a figure that the check does not measure.
 ============== ===== ========= ========= ========= ========= ========= =========== ==========
 Class          Mode  Max bound Max at SS Min bound Min at SS Min at FF Setup slack Hold slack
 ============== ===== ========= ========= ========= ========= ========= =========== ==========
-eta            func  128       3.4       -5        0.1       0.2       227.1       76.9
-phi            func  128       1.2       -5        -0.1      0.1       224.3       73.9
-diag           func  128       8.7       -5        1.3       1.5       227.9       94.2
-tile_to_merger func  218       213.2     20        77.1      51.3      129.7       136.3
-top_to_tile    func  400       299.3     30        83.3      32.1      117.3       47.4
-top_to_merger  func  400       345.6     25        73.4      31.5      149.0       49.3
-merger_to_top  func  360       110.9     -10       9.7       6.3       307.3       50.6
-scan_in        func  none      -         0         47.5      16.3      -           34.4
-scan_out       func  170       139.0     0         55.9      34.3      79.6        22.8
-eta            shift 2000      3.4       -30       0.1       0.2       9534.1      76.9
-phi            shift 2000      1.2       -30       -0.1      0.1       9531.3      73.9
-diag           shift 2000      8.7       -30       1.3       1.5       9534.9      94.2
-tile_to_merger shift 2000      213.2     -30       77.1      51.3      9436.7      136.3
-top_to_tile    shift 6000      299.3     0         83.3      32.1      9424.3      47.4
-top_to_merger  shift 6000      345.6     0         73.4      31.5      9456.0      49.3
-merger_to_top  shift 5900      110.9     -10       9.7       6.3       9614.3      50.6
-scan_in        shift 6000      3939.2    0         47.5      16.3      5258.7      34.4
-scan_out       shift 3000      139.0     0         55.9      34.3      6736.6      22.8
+eta            func  128       3.2       -5        0.1       0.1       225.8       75.6
+phi            func  128       1.1       -5        0.1       0.2       223.2       73.8
+diag           func  128       8.2       -5        1.5       1.5       228.6       94.4
+tile_to_merger func  218       198.7     20        60.3      39.6      145.8       125.3
+top_to_tile    func  400       365.3     30        91.7      31.5      71.9        49.6
+top_to_merger  func  400       192.1     25        78.8      31.9      294.1       45.7
+merger_to_top  func  360       96.9      -10       13.4      11.1      312.5       45.2
+scan_in        func  none      -         0         63.1      19.7      -           33.5
+scan_out       func  170       127.8     0         61.9      39.4      74.5        31.9
+eta            shift 2000      3.2       -30       0.1       0.1       9532.8      75.6
+phi            shift 2000      1.1       -30       0.1       0.2       9530.2      73.8
+diag           shift 2000      8.2       -30       1.5       1.5       9535.6      94.4
+tile_to_merger shift 2000      198.7     -30       60.3      39.6      9452.8      125.3
+top_to_tile    shift 6000      365.3     0         91.7      31.5      9378.9      49.6
+top_to_merger  shift 6000      192.1     0         78.8      31.9      9601.1      45.7
+merger_to_top  shift 5900      96.9      -10       13.4      11.1      9619.5      45.2
+scan_in        shift 6000      3997.4    0         63.1      19.7      5203.0      33.5
+scan_out       shift 3000      127.8     0         61.9      39.4      6731.5      31.9
 ============== ===== ========= ========= ========= ========= ========= =========== ==========
 
 In ``shift`` the scan enable is timed from its 3.0 ns input delay. The test controller must leave at least one 10 ns
@@ -217,12 +218,13 @@ thresholds (address 0)      from release 1.1, bit 31 is ``mask_enable``, read an
 status (address 1)          from release 1.3, bit 6 is ``masked``, sticky, cleared by a write of one: a tower
                             reached its tile with ET zeroed by the mask (interface specification)
 identity (address 2)        revision in bits 15:8: 1 in release 1.0, 2 in release 1.1, 3 in release 1.2, 4 in
-                            release 1.3, so release 1.3 reads 0x5CB0_0402 at R = 2
+                            release 1.3, 5 in release 1.4, so release 1.4 reads 0x5CB0_0502 at R = 2
 =========================== ================================================================================
 
 Software tells the releases apart by the revision. Release 1.0 ignores a write of bit 31 and reads it back as 0.
 Releases 1.1 and 1.2 behave alike at every port and register but the revision. Release 1.3 adds status bit 6, which
-the earlier releases read as 0, and has the same ports.
+the earlier releases read as 0, and has the same ports. Release 1.4 behaves as release 1.3 at every port and in every
+readback word but the revision.
 
 Releases and commits
 --------------------
@@ -232,14 +234,16 @@ Release  Built by                            What make builds
 ======== =================================== ===========================================================================
 1.0      commit ``d7de3d7`` and its records  every level from its RTL
 1.1      commit ``bde1174``                  release 1.0's levels, then the masked-tower ECO on release 1.0's top
-1.2      main, ``make final-all``            every level again, with spares and revision ties (base of metal-only
+1.2      commit ``c0a0c83``                  every level again, with spares and revision ties (base of metal-only
                                              changes)
-1.3      main, ``make release13-stage``      release 1.2's levels, then the metal-only stage on release 1.2's top
+1.3      commit ``3e72a65``                  release 1.2's levels, then the metal-only stage on release 1.2's top
+                                             (``make release13-stage``)
+1.4      main, ``make final-all``            release 1.2's partitions, held to their fingerprints, and the top laid
+                                             out again from RTL that holds release 1.3's function
 ======== =================================== ===========================================================================
 
-Main's RTL stays that of release 1.2, which builds the base layers of release 1.3, and release 1.3's RTL, model,
-cases and bench are patches in eco/release_1_3/ that make applies to a copy. ``make signoff`` and ``make handoff``
-cover releases 1.2 and 1.3.
+``make signoff`` and ``make handoff`` on main cover release 1.4. An earlier release is built and signed off from a
+checkout of its commit.
 
 Metal-only changes
 ------------------

@@ -216,8 +216,9 @@ missed by in release 1.1's trials, so the gates stay after the tile registers.
 Masked flag
 ~~~~~~~~~~~
 
-From release 1.3 the status register's bit 6 (``masked``) tells software that the mask has zeroed a tower. It is
-sticky and set by a word that the ingest writes to the tiles (``event_write``) with bit 15 set in at least one of its
+The status register's bit 6 (``masked``) tells software that the mask has zeroed a tower. Release 1.3 added it as a
+metal-only change from spare cells, and from release 1.4 it is part of the RTL with the same behaviour at every port.
+It is sticky and set by a word that the ingest writes to the tiles (``event_write``) with bit 15 set in at least one of its
 eight towers, while the mask is in force for that word. The words of an event that starts too close to the last
 accepted one are not written, and a packet word is never written, so neither sets the flag, although every packet
 header carries bit 127, tower 7's bit 15. The words written before the cut of a short or cut event do set it.
@@ -345,6 +346,13 @@ The tile's SRAM clock pins hang on the register tree, not on a separate macro tr
 ASAP7 ICG cell with its test enable on ``scan_en``) gate the tile's label array and the merger's tables where they idle.
 Hold across levels is closed at FF with OCV by latency balancing first and hold buffers second, under 7% of cell area at
 each level.
+
+The top's own registers lie nearest the root, so the tree reaches them first. Buffers between the clock port and the
+root buffer hold them back until their estimated mean lies within 10 ps of 450 ps at SS, and the partitions are then
+balanced to that mean with buffers ahead of their clock pins. The estimate prices a clock net by the layers of the
+clock range, and the top's long trunks are routed on M6 and M7, which extract at about 0.7 of the resistance of a range
+that starts at M2. The top's clock range is therefore M6 to M7 at the clock tree and route stages, and its clock wires
+are estimated on M7 (runs/top_clock_arrival.rst). The partitions keep M2 to M6 and M5.
 
 The same tree is about a third faster at FF. There the partitions' own insertion is at most 170 ps, their sinks stay within
 25 ps of their mean, and the means stay within 25 ps of a common target of about 300 ps.
@@ -533,11 +541,18 @@ chains hold 331 or 332 and the top's own 8 chains 183, all within 400, so the ch
 The identity register's revision field (bits 15:8) comes from tie cells, one pair for each bit: the cell of the bit's
 value drives the readback logic and a cell of the other value stands unconnected beside it. Both are kept by
 synthesis and layout and placed next to the readback gate. A later metal-only change sets any revision by moving each
-changed bit's connection from one cell of its pair to the other. Release 1.2 reads revision 3.
+changed bit's connection from one cell of its pair to the other. Release 1.2 reads revision 3 and release 1.4
+revision 5.
 
 Release 1.3 is the first change on release 1.2's base layers. It takes nineteen spare gates and three spare flops
 of the top into use for the masked flag, and moves revision bits 0 to 2 to the other cell of their pairs, so it
 reads revision 4. It changes 56 nets on V1 to M7 and no cell (runs/release_1_3_stage.rst, doc/release_1.3.rst).
+
+Release 1.4 lays the top out again with the flag in its RTL. Its islands are placed anew by the same rules, with the
+same census, and every spare is unused. On every level's final layout, with every other net held as a metal-only change
+holds it, each signal pin of every spare gate and spare flop and the free tie cell of each revision pair must reach an
+access point of the router (runs/access_check.rst), because in release 1.3 the held wires of other nets had shut in
+one spare's output.
 
 RTL freeze
 ----------
@@ -546,5 +561,7 @@ The RTL was frozen at commit ``d7de3d7``, after which the whole sign-off runs of
 coverage, mutant, RTL and equivalence checks. Release 1.2 changes it once, at commit ``81fe9d3``: the masked towers of
 release 1.1 move from the ECO's patch into the RTL, and the revision, now 3, comes from kept tie cells. The partitions'
 own files do not change. A later RTL change needs a reason from a report, a review or a failing test, written in its
-commit. Release 1.3 changes the top's RTL by a patch (eco/release_1_3/rtl.patch) that make applies to a copy, so
-main's RTL stays release 1.2's and builds its base layers.
+commit. Release 1.3 changed the top's RTL by a patch that make applied to a copy, so that release 1.2's RTL
+built its base layers. Release 1.4 changes the top's RTL at commit ``0b82758``: release 1.3's change request, the
+masked flag, is written into the RTL with the same edges, and the revision becomes 5. The partitions' files do not
+change.
