@@ -246,9 +246,32 @@ foreach iterm [$scan_enable getITerms] {
     lappend loads $iterm
   }
 }
+
+# A partition's enable pin gets a buffer of its own beside it. In a leaf group its wire ran to the
+# far tile's corner and broke the pin's slew limit there.
+set tree_buffers 0
+set flop_loads {}
+foreach load $loads {
+  if {[lsearch -exact $partitions [[[$load getInst] getMaster] getName]] < 0} {
+    lappend flop_loads $load
+    continue
+  }
+  set name scan_en_tree_pin_$tree_buffers
+  set buffer [odb::dbInst_create $block $buffer_master $name]
+  set net [odb::dbNet_create $block $name]
+  lassign [centre [$load getBBox]] x y
+  $load disconnect
+  $load connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm Y] connect $net
+  [$buffer findITerm A] connect $scan_enable
+  lappend flop_loads [$buffer findITerm A]
+  incr tree_buffers
+}
+set loads $flop_loads
 set tree_level 0
 set fanout $scan_en_leaf_fanout
-set tree_buffers 0
 while {[llength $loads] > $scan_en_tree_fanout} {
   incr tree_level
   set positions [lmap load $loads {centre [$load getBBox]}]
