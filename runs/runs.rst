@@ -65,9 +65,11 @@ Run   Level                Netlist      Change                           Stage  
 50    supercluster_builder \-           flag's gates nearest first       metal-only   \- / +60.6        \- / 0             +13.2      none          0     327.78 x 396.90 um
 51    supercluster_builder b5010d373e79 release 1.4: flag in RTL, clock  final        -12.4 / +40.1     \- / 0             +15.2      2, 2          0     327.78 x 396.90 um
                                         range M6-M7, root buffer
+52    supercluster_builder b5010d373e79 scan enable buffer at each         final        -1.2 / +58.4      \- / 0             +12.5      1, 1          0     327.78 x 396.90 um
+                                        partition pin
 ===== ==================== ============ ================================ ============ ================= ================== ========== ============= ===== ==========================
 
-Run 51 is release 1.4's top on release 1.2's partitions (runs/release_1.4_layout.rst). Runs 47 to 50 are the metal-only stage of release 1.3 on release 1.2's rebuilt top (runs/release_1_3_stage.rst); their
+Runs 51 and 52 are release 1.4's top on release 1.2's partitions (runs/release_1.4_layout.rst), and run 52 is the release's layout. Runs 47 to 50 are the metal-only stage of release 1.3 on release 1.2's rebuilt top (runs/release_1_3_stage.rst); their
 slack is the stage's own on its extracted layout, hold at FF, and run 48 stopped in routing. Runs 44 to 46 are the
 layouts of release 1.2 (runs/release_1.2_layout.rst): Netlist is the tile's, and slack and
 hold are the worst level's. Runs 37 to 43 are the trials of the masked-tower ECO on release 1.0's routed top (runs/eco_tower_mask.rst); their
