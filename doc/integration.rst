@@ -62,7 +62,7 @@ the top's own registers and the merger near the root, and reaches the four tile 
 block on mirror-symmetric branches. Each partition's clock pin drives its own tree, and the tile's SRAM clock pins hang
 on its register tree. The clock-path slew is limited to 80 ps at every corner (specification, Clock-path slew), and the
 trees are built aiming at 37.5 ps on their leaves. The worst pins of release 1.4 read 60.9 ps (tile), 50.9 ps
-(merger) and 72.1 ps (top, at a leaf buffer) at SS, and 61.4 ps at the top at FF (``make check-clock-slew-all``).
+(merger) and 59.1 ps (top, at a leaf buffer) at SS, and 51.5 ps at the top at FF (``make check-clock-slew-all``).
 
 The top's clock port drives one BUFx4 ahead of the root buffer, which holds the top's own registers back to the 450 ps
 target, and each tile's clock pin has three balancing buffers ahead of it. The top routes its clock trunks on M6 and
@@ -103,12 +103,12 @@ flat run's skew, the latest sink less the earliest, which is at least that dista
 ==================== ============= =============== ==================== =============== ===================
 Level                Instance      SS stated (ps)  SS measured (ps)     FF stated (ps)  FF measured (ps)
 ==================== ============= =============== ==================== =============== ===================
-cluster_tile         u_tile_0      425 to 475 / 25 465.1 (+15.1) / 24.3 275 to 325 / 25 307.2 (+7.2) / 18.1
-cluster_tile         u_tile_1      425 to 475 / 25 465.1 (+15.1) / 24.3 275 to 325 / 25 307.2 (+7.2) / 18.1
-cluster_tile         u_tile_2      425 to 475 / 25 465.0 (+15.0) / 24.3 275 to 325 / 25 307.2 (+7.2) / 18.1
-cluster_tile         u_tile_3      425 to 475 / 25 464.9 (+14.9) / 24.3 275 to 325 / 25 307.0 (+7.0) / 18.1
-cluster_merger       u_merger      425 to 475 / 25 467.3 (+17.3) / 18.9 275 to 325 / 25 308.8 (+8.8) / 15.1
-supercluster_builder own registers 425 to 475 / 25 453.0 (+3.0) / 31.3  275 to 325 / 25 290.8 (-9.2) / 28.3
+cluster_tile         u_tile_0      425 to 475 / 25 462.1 (+12.1) / 24.3 275 to 325 / 25 304.6 (+4.6) / 18.1
+cluster_tile         u_tile_1      425 to 475 / 25 462.1 (+12.1) / 24.3 275 to 325 / 25 304.5 (+4.5) / 18.1
+cluster_tile         u_tile_2      425 to 475 / 25 462.0 (+12.0) / 24.3 275 to 325 / 25 304.5 (+4.5) / 18.1
+cluster_tile         u_tile_3      425 to 475 / 25 462.0 (+12.0) / 24.3 275 to 325 / 25 304.5 (+4.5) / 18.1
+cluster_merger       u_merger      425 to 475 / 25 463.5 (+13.5) / 18.9 275 to 325 / 25 304.5 (+4.5) / 15.0
+supercluster_builder own registers 425 to 475 / 25 464.2 (+14.2) / 33.7 275 to 325 / 25 302.0 (+2.0) / 25.8
 ==================== ============= =============== ==================== =============== ===================
 
 The partitions' own insertion from their clock pins is stated as at most 250 ps at SS and at most 170 ps at FF. At SS
@@ -151,24 +151,24 @@ of none is no bound, and a dash is a figure that the check does not measure.
 ============== ===== ========= ========= ========= ========= ========= =========== ==========
 Class          Mode  Max bound Max at SS Min bound Min at SS Min at FF Setup slack Hold slack
 ============== ===== ========= ========= ========= ========= ========= =========== ==========
-eta            func  128       3.2       -5        0.1       0.1       225.8       75.6
-phi            func  128       1.1       -5        0.1       0.2       223.2       73.8
-diag           func  128       8.2       -5        1.5       1.5       228.6       94.4
-tile_to_merger func  218       198.7     20        60.3      39.6      145.8       125.3
-top_to_tile    func  400       365.3     30        91.7      31.5      71.9        49.6
-top_to_merger  func  400       192.1     25        78.8      31.9      294.1       45.7
-merger_to_top  func  360       96.9      -10       13.4      11.1      312.5       45.2
-scan_in        func  none      -         0         63.1      19.7      -           33.5
-scan_out       func  170       127.8     0         61.9      39.4      74.5        31.9
-eta            shift 2000      3.2       -30       0.1       0.1       9532.8      75.6
-phi            shift 2000      1.1       -30       0.1       0.2       9530.2      73.8
-diag           shift 2000      8.2       -30       1.5       1.5       9535.6      94.4
-tile_to_merger shift 2000      198.7     -30       60.3      39.6      9452.8      125.3
-top_to_tile    shift 6000      365.3     0         91.7      31.5      9378.9      49.6
-top_to_merger  shift 6000      192.1     0         78.8      31.9      9601.1      45.7
-merger_to_top  shift 5900      96.9      -10       13.4      11.1      9619.5      45.2
-scan_in        shift 6000      3997.4    0         63.1      19.7      5203.0      33.5
-scan_out       shift 3000      127.8     0         61.9      39.4      6731.5      31.9
+eta            func  128       49.2      -5        0.2       0.2       222.9       76.9
+phi            func  128       45.3      -5        0.2       0.3       204.8       81.3
+diag           func  128       53.1      -5        1.8       1.7       209.7       95.3
+tile_to_merger func  218       209.7     20        61.6      38.8      144.2       133.3
+top_to_tile    func  400       304.6     30        99.9      45.9      128.4       63.0
+top_to_merger  func  400       192.7     25        77.9      34.9      263.6       53.0
+merger_to_top  func  360       83.0      -10       -0.6      2.0       324.2       40.7
+scan_in        func  none      -         0         48.7      21.9      -           22.3
+scan_out       func  170       116.1     0         23.9      16.3      67.7        29.4
+eta            shift 2000      49.2      -30       0.2       0.2       9529.9      76.9
+phi            shift 2000      45.3      -30       0.2       0.3       9511.8      81.3
+diag           shift 2000      53.1      -30       1.8       1.7       9516.7      95.3
+tile_to_merger shift 2000      209.7     -30       61.6      38.8      9451.2      133.3
+top_to_tile    shift 6000      304.6     0         99.9      45.9      9435.4      63.0
+top_to_merger  shift 6000      192.7     0         77.9      34.9      9570.6      53.0
+merger_to_top  shift 5900      83.0      -10       -0.6      2.0       9631.2      40.7
+scan_in        shift 6000      3843.7    0         48.7      21.9      5364.4      22.3
+scan_out       shift 3000      116.1     0         23.9      16.3      6724.7      29.4
 ============== ===== ========= ========= ========= ========= ========= =========== ==========
 
 In ``shift`` the scan enable is timed from its 3.0 ns input delay. The test controller must leave at least one 10 ns
