@@ -33,10 +33,11 @@ $(foreach level,$(LEVELS),$(eval $(call routed_picture_rules,$(level))))
 
 # CLOSE VIEWS
 # The windows are in microns of each die and were read off the spare instances' places in the final DEFs: four of
-# the tile's islands in dense logic, and at the top the readback logic with the revision's tie pairs and one island.
+# the tile's islands in dense logic, and at the top five islands at the centre crossing, where its own logic is
+# densest.
 # The routing is drawn fainter than in the whole die, so that the cells and the gaps between them show.
 picture_spares_cluster_tile := --window 66,94,111,139 --highlight '^spare_'
-picture_spares_supercluster_builder := --window 36,12,64,40 --highlight '^spare_' --highlight 'u_revision'
+picture_spares_supercluster_builder := --window 120,195,210,255 --highlight '^spare_'
 picture_spares_levels := cluster_tile supercluster_builder
 
 define spares_picture_rules
