@@ -108,8 +108,8 @@ Address  Name         Access   Reset        Bits
 1        status       r, w1c   0            0 framing, 1 packet, 2 seed overflow,
                                             4 supercluster overflow, 5 sweep limit,
                                             6 masked (from release 1.3)
-2        identity     r        0x5CB0_04RR  31:16 ``5CB0``, 15:8 revision (1 in release 1.0, 2 in release 1.1,
-                                            3 in release 1.2, 4 in release 1.3), 7:0 R
+2        identity     r        0x5CB0_05RR  31:16 ``5CB0``, 15:8 revision (1 in release 1.0, 2 in release 1.1,
+                                            3 in release 1.2, 4 in release 1.3, 5 in release 1.4), 7:0 R
 3        events       r        0            complete events accepted since reset, modulo 2^32
 ======== ============ ======== ============ ========================================================
 
@@ -128,6 +128,16 @@ word never sets it (bit 127 of a packet header is tower 7's bit 15), nor does a 
 too close to the last accepted one, since such an event is never written. A word at the pins in cycle n sets the flag
 at the end of cycle n + 2, so it reads one from cycle n + 3 on. Reset and a status write of one to bit 6 clear it, as
 the other bits. The flag has no ``sb_`` port and no trailer bit.
+
+A control register read returns each register as it stands in the cycle in which the readback path forms that item.
+For a read header at the pins in cycle e, with no other read queued or in service and no readback word waiting for the
+output, item k of the packet is formed in cycle e + 4 + k. A status item formed in cycle s shows a flag set at the end
+of cycle s - 1 and not one set at the end of cycle s, so a status read alone (address 1, one item) shows bit 6 for a
+flagged word at the pins up to cycle e + 1. A read queued behind another read forms its first item in cycle e + 4 or
+two cycles after the last item of the read ahead, whichever is later. The items of a control register read come in
+consecutive cycles, so one of c items whose first item was formed in cycle f forms its last in cycle f + c - 1. Behind
+a table read the cycle depends on when the merger answers. A formed readback word waits while supercluster and trailer
+words hold the output, and the next item is formed no sooner than the cycle in which the output stage takes that word.
 
 Window table (target 1)
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -1185,7 +1185,8 @@ def case_mask():
     stim = Stimulus("mask", "masked towers at seeds, tile edges, corners, the phi wrap and plateaus, every tower "
                             "masked, the mask set and cleared next to an sof and an event's last word, reset; the "
                             "masked flag from a flagged tower, the mask written next to an sof, the mask off, a close "
-                            "event and packets, short and cut events, a clear next to a set, reset in a flagged event")
+                            "event and packets, short and cut events, a clear next to a set, reset in a flagged event, "
+                            "status reads alone and queued in the cycles next to the set of a flagged word")
     register = thresholds(10, 3)
     masked = register | model.MASK_ENABLE
     window = [0x21] * 64
@@ -1260,13 +1261,15 @@ def case_mask():
 
     # The bench takes twelve runs at most, so the masked flag's steps follow in this case.
     masked_flag_steps(stim)
+    read_timing_steps(stim)
     stim.finish()
 
     lines, stream = model.run_stream(stim.items, SWEEP_ROWS)
     enabled = [record.config.mask_enable for record in stream.events]
     check(enabled[:10] == [True] * 5 + [False, True, False, True, False],
           "mask in force at each sof %s" % "".join("1" if bit else "0" for bit in enabled[:10]))
-    check_masked_flag(lines, enabled[10:], 2)
+    check_masked_flag(lines, enabled[10:17], 2)
+    check_read_timing(lines, stream, enabled[17:])
     return stim
 
 
@@ -1373,10 +1376,68 @@ def masked_flag_steps(stim):
 def check_masked_flag(lines, enabled, earlier_reads):
     """The status read after each step of the masked flag, past the earlier status reads of the case."""
     status = [int(line[2:], 16) & 0xFF for line in lines if line.startswith("B 00000001")][earlier_reads:]
+    status = status[:17]
     check(status == [0, 0, 0x40, 0x40, 0, 0x03] + [0x41] * 8 + [0x41, 0x40, 0],
           "status after each step %s" % " ".join("%02x" % value for value in status))
     check(enabled == [False, True, True, False, True, True, True],
           "mask in force at each accepted sof of the flag's steps %s" % "".join("1" if bit else "0" for bit in enabled))
+
+
+# STATUS READ TIMING
+# A status read samples the register in cycle e + 4 for a header at the pins in cycle e, or two cycles after the last
+# word of the read ahead of it. Each step puts that sample one cycle before or at the first cycle in which a flagged
+# word n reads as set (n + 3), so that a set one edge early or one edge late reads back otherwise. A step with a read
+# queued behind others follows the last event by more than its output window, so that no burst holds a word back.
+TIMING_STEPS = [
+    # (flagged word, reads as (address, count, cycles before the sof), status sampled, set by then)
+    (0, [(2, 1, 4), (1, 1, 3)], 2, False),
+    (0, [(2, 1, 3), (1, 1, 2)], 3, True),
+    (12, [(0, 4, 4), (0, 4, 3), (0, 4, 2), (1, 1, 1)], 15, True),
+    (13, [(0, 4, 4), (0, 4, 3), (0, 4, 2), (1, 1, 1)], 15, False),
+    (0, [(1, 1, 2)], 2, False),
+    (0, [(1, 1, 1)], 3, True),
+    (1, [(1, 1, 1)], 3, False),
+]
+
+
+def read_timing_steps(stim):
+    rng = random.Random(14014)
+    masked = thresholds(10, 3) | model.MASK_ENABLE
+    stim.write(TARGET_CONTROL, 0, [masked])
+    stim.idle(10)
+    for word, reads, _, _ in TIMING_STEPS:
+        stim.write(TARGET_CONTROL, 1, [model.FLAG_MASKED])
+        if len(reads) > 1:
+            stim.idle(model.EVENT_FLIGHT)
+        else:
+            stim.idle(model.EVENT_PERIOD - model.EVENT_WORDS)
+        sof = stim.cycle + max(lead for _, _, lead in reads)
+        for address, count, lead in reads:
+            stim.at(sof - lead)
+            stim.read(TARGET_CONTROL, address, count)
+        stim.event(flagged_event(rng, [(word, 3)]), sof=sof)
+        stim.idle(4)
+        stim.read(TARGET_CONTROL, 1, 1)
+        stim.idle(10)
+
+
+def check_read_timing(lines, stream, enabled):
+    """Each step's sampled status read at its planned cycle, and the status that every read of the steps returns."""
+    segment = stream.segments[-1]
+    records = segment["events"][-len(TIMING_STEPS):]
+    expected = []
+    for (word, reads, sampled, set_by_then), record in zip(TIMING_STEPS, records):
+        check(sampled == word + (3 if set_by_then else 2), "the step at word %d samples next to its set" % word)
+        status_read = [read for read in segment["reads"] if read.header == record.sof - reads[-1][2]][0]
+        first, last = status_read.item_cycles(1 - status_read.address)
+        check(first == last == record.sof + sampled, "the step at word %d samples in cycle %d of %d to %d"
+              % (word, record.sof + sampled, first, last))
+        earlier = sum(1 for address, count, _ in reads[:-1] if address <= 1 < address + count)
+        expected += [0] * earlier + [model.FLAG_MASKED if set_by_then else 0, model.FLAG_MASKED]
+    status = [int(line[2:], 16) & 0xFF for line in lines if line.startswith("B 00000001")]
+    check(status[-len(expected):] == expected,
+          "status in the timing steps %s" % " ".join("%02x" % value for value in status[-len(expected):]))
+    check(enabled == [True] * len(TIMING_STEPS), "mask in force in every timing step")
 
 
 CASES = {

@@ -44,6 +44,15 @@ EVENT_FLIGHT = 700
 RESET_DEPTH = 4
 CALIBRATION_WRITE_DELAY = 100
 
+# Readback timing (interface, control registers). A read header at the pins in cycle e forms its first word in cycle
+# e + 4 at the earliest, and two cycles after the last word of the read ahead of it. A word held back by an event's
+# output burst holds up the next one for as many cycles as the burst lasts.
+READ_FIRST_WORD = 4
+READ_AFTER_PREVIOUS = 2
+OUTPUT_BURST = MAX_SUPERCLUSTERS + 1
+TABLE_READ_SLACK = 100
+TABLE_ITEM_CYCLES = 6
+
 
 class Ambiguous(Exception):
     """The stimulus makes the expected output depend on timing the specification leaves free."""
@@ -445,12 +454,20 @@ class EventRecord:
 
 @dataclasses.dataclass
 class ReadRecord:
+    """A read packet with the cycles in which its first and last words may be formed."""
     header: int
     target: int
     address: int
     count: int
-    earliest: int
-    latest: int
+    first_low: int
+    first_high: int
+    last_low: int
+    last_high: int
+    slip: int = 0
+
+    def item_cycles(self, k):
+        """Cycles in which item k samples its register, for a control register read."""
+        return self.first_low + k, self.first_high + k + (self.slip if k else 0)
 
 
 class _FlagLog:
@@ -590,13 +607,13 @@ class Stream:
         self.event_masked = bool(self.thresholds & MASK_ENABLE)
         self._event_word(cycle, data)
 
-    # The masked flag is set at the edge at which a framing error of the same word would be, so it is logged at the
-    # word's own cycle, as that error is. The words of an event that is too close are never written to the tiles and
+    # The masked flag is set at the edge at which a framing error of the same word would be, so it is logged one cycle
+    # after the word, as that error is. The words of an event that is too close are never written to the tiles and
     # never set it.
     def _event_word(self, cycle, data):
         self.event_words.append(data)
         if self.event_spaced and self.event_masked and any(data >> (16 * i) & MASK_FLAG for i in range(8)):
-            self.segment["flags"].set(FLAG_MASKED, cycle)
+            self.segment["flags"].set(FLAG_MASKED, cycle + 1)
             self.notes["masked_words"] += 1
 
     def _complete_event(self, cycle):
@@ -644,18 +661,45 @@ class Stream:
 
     def _read(self, cycle, target, address, count):
         reads = self.segment["reads"]
-        surely = sum(1 for read in reads if read.earliest > cycle)
-        possibly = sum(1 for read in reads if read.latest > cycle)
+        surely = sum(1 for read in reads if read.last_low >= cycle + 2)
+        possibly = sum(1 for read in reads if read.last_high >= cycle + 2)
         if surely >= READBACK_QUEUE:
             self._packet_error(cycle, "readback queue full")
             self.notes["dropped_reads"] += 1
             return
         if possibly >= READBACK_QUEUE:
             raise Ambiguous("readback queue may or may not be full at cycle %d" % cycle)
-        earliest = max([cycle + 1] + [read.earliest for read in reads]) + count
-        latest = max([cycle] + [read.latest for read in reads]) + 100 + 6 * count
-        reads.append(ReadRecord(cycle, target, address, count, earliest, latest))
+        previous = reads[-1] if reads else None
+        first_low = first_high = cycle + READ_FIRST_WORD
+        if previous is not None:
+            first_low = max(first_low, previous.last_low + READ_AFTER_PREVIOUS)
+            first_high = max(first_high, previous.last_high + READ_AFTER_PREVIOUS)
+        if target != TARGET_CONTROL:
+            # Table items wait for the merger, so only bounds are known.
+            last_high = first_high + TABLE_READ_SLACK + TABLE_ITEM_CYCLES * count
+            reads.append(ReadRecord(cycle, target, address, count, first_low, first_high, first_low + count - 1,
+                                    last_high))
+            self.notes["reads"] += 1
+            return
+
+        # The first word finds the readback register empty unless the last word of the read ahead waits behind a
+        # burst. Later words wait for every burst in their way.
+        if previous is not None:
+            waits = self._bursts(previous.last_low + 1, previous.last_high + 1 + OUTPUT_BURST)
+            first_high = max(first_high, previous.last_high + READ_AFTER_PREVIOUS + OUTPUT_BURST * waits)
+        slip = 0
+        while count > 1:
+            bursts = self._bursts(first_low, first_high + count - 1 + slip)
+            if OUTPUT_BURST * bursts == slip:
+                break
+            slip = OUTPUT_BURST * bursts
+        reads.append(ReadRecord(cycle, target, address, count, first_low, first_high, first_low + count - 1,
+                                first_high + count - 1 + slip, slip))
         self.notes["reads"] += 1
+
+    def _bursts(self, low, high):
+        """Events whose output words may leave between cycles low and high."""
+        return sum(1 for record in self.segment["events"] if record.last < high and record.last + EVENT_FLIGHT >= low)
 
     def _payload(self, cycle, data):
         packet = self.packet
@@ -719,13 +763,16 @@ class Stream:
                     raise Ambiguous("%s changed while a read of it may be served (cycle %d)" % (label, entry[0]))
 
     def _read_value(self, segment, read, address):
-        low, high = read.header + 1, read.latest
+        low, high = read.header + 1, read.last_high
         if read.target == TARGET_CONTROL:
             if address == 0:
                 self._check_stable(segment["threshold_log"], low, high, None, "thresholds")
                 return self._value_at(segment["threshold_log"], low)
             if address == 1:
-                return segment["flags"].value(low, high)
+                # A flag logged in cycle t is in the register from the end of cycle t + 1, so the item formed in
+                # cycle s reads the log up to s - 2.
+                first, last = read.item_cycles(address - read.address)
+                return segment["flags"].value(first - 2, last - 2)
             if address == 2:
                 return IDENTITY_BASE | self.sweep_rows
             if any(low - 8 <= c <= high for c in segment["event_counts"]):
@@ -790,7 +837,7 @@ class Stream:
                 for k, line in enumerate(self._event_lines(record, limit)):
                     timed.append((record.last + 400, 0, k, line))
             for read in segment["reads"]:
-                if segment["reset"] is None and read.latest > end:
+                if segment["reset"] is None and read.last_high > end:
                     raise Ambiguous("the run ends while the read at cycle %d may be served" % read.header)
                 for k in range(read.count):
                     value = self._read_value(segment, read, read.address + k)

@@ -304,13 +304,13 @@ def test_mask_stream():
 
 
 # MASKED FLAG
-def status_read(cycle):
-    return [("W", cycle, 0, model.header_word(model.OPCODE_READ, model.TARGET_CONTROL, 1, 1))]
+def status_read(cycle, address=1, count=1, target=model.TARGET_CONTROL):
+    return [("W", cycle, 0, model.header_word(model.OPCODE_READ, target, address, count))]
 
 
 def test_masked_flag():
-    # Bit 6 is set in the cycle of a flagged word written with the mask in force, and a clear in that same cycle
-    # loses. Packet words, too-close events and events without the mask leave it clear.
+    # Bit 6 is in the register from the end of the cycle two after a flagged word written with the mask in force,
+    # and a clear in that same cycle loses. Packet words, too-close events and events without the mask leave it clear.
     tower_5 = blank()
     tower_5[20][13] = model.MASK_FLAG
     word_0 = blank()
@@ -337,18 +337,35 @@ def test_masked_flag():
     reads = [line for line in lines if line.startswith("B ")]
     assert reads == ["B %016x" % (1 << 32 | value) for value in (0x40, 0x40, 0, 0x01, 0x41, 0x41, 0, 0x40, 0)], reads
     sets = [low for low, high, bits in stream.segments[0]["flags"].sets if bits == model.FLAG_MASKED]
-    assert sets == [91, 522, 2023, 2340, 3400] and stream.notes["masked_words"] == 5, sets
+    assert sets == [92, 523, 2024, 2341, 3401] and stream.notes["masked_words"] == 5, sets
 
-    # A read that may be served on either side of the set is refused, and the F line leaves bit 6 out.
-    stimulus = write_items(0, 0, masked) + status_read(5) + event_items(20, word_0) + [("E", 1100)]
+    # A status item formed in cycle e + 4 for a header in cycle e, or two cycles after the read ahead, reads the set
+    # of a word in cycle n from cycle n + 3 on. The F line leaves bit 6 out.
+    stimulus = write_items(0, 0, masked) + status_read(18) + status_read(19) + event_items(20, word_0)
+    stimulus += write_items(1000, 1, model.FLAG_MASKED)
+    stimulus += status_read(1100, 0, 2) + status_read(1101) + status_read(1102, 0, 4) + event_items(1104, word_0)
+    lines, stream = model.run_stream(stimulus + [("E", 2200)])
+    reads = stream.segments[0]["reads"]
+    assert [(read.first_low, read.first_high, read.last_high) for read in reads] == [
+        (22, 22, 22), (24, 24, 24), (1104, 1104, 1105), (1107, 1107, 1107), (1109, 1109, 1112)], reads
+    assert [int(line[2:], 16) & 0xFF for line in lines if line.startswith("B 00000001")] == [0, 0x40, 0, 0x40, 0x40]
+    assert lines[-1] == "F 00" and stream.segments[0]["flags"].value(2200, 2200) == model.FLAG_MASKED, lines
+
+    # An event's output burst in the way of a read's later items leaves their cycles open.
+    lines, stream = model.run_stream(write_items(0, 0, masked) + event_items(20, word_0) + status_read(400, 0, 2)
+                                     + [("E", 1100)])
+    read = stream.segments[0]["reads"][0]
+    assert read.item_cycles(0) == (404, 404) and read.item_cycles(1) == (405, 405 + model.OUTPUT_BURST), read
+
+    # Behind a table read the item's cycle is not known, and a read that may fall on either side of the set is
+    # refused.
+    stimulus = write_items(0, 0, masked) + status_read(5, 0, 1, model.TARGET_WINDOW) + status_read(6)
     try:
-        model.run_stream(stimulus)
+        model.run_stream(stimulus + event_items(20, word_0) + [("E", 1100)])
     except model.Ambiguous as error:
         assert "status bit 6" in str(error), error
     else:
         raise AssertionError("a read across the masked flag's set was not refused")
-    lines, stream = model.run_stream(write_items(0, 0, masked) + event_items(20, word_0) + [("E", 1100)])
-    assert lines[-1] == "F 00" and stream.segments[0]["flags"].value(1100, 1100) == model.FLAG_MASKED, lines
 
 
 TESTS = [test_single_tower, test_plateau_across_tile_edge, test_cluster_across_phi_wrap, test_seed_tie_order,
