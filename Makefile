@@ -154,6 +154,7 @@ check-reset-x:
 
 include tests/exchange_latency/exchange_latency.mk
 include tests/event_count/event_count.mk
+include tests/masked_flag/masked_flag.mk
 
 # SCAN SHIFT
 # The kit models only its RVT cells. The LVT and SLVT cells have the same functions, so each model file is
@@ -302,7 +303,7 @@ include eco/release_1_3/release.mk
 SIGNOFF_RECORD ?=
 OWN_CHECKS := check-floorplan-all check-floorplan-final-all check-reset-x check-exchange-latency check-scan-shift-all \
   check-routed-all check-shares-all check-flat-timing check-budgets check-clock-slew-all equiv-all check-top-drc-markers \
-  check-event-count check-event-count-fault check-spares-all check-spares-fault check-access-all check-access-fault \
+  check-event-count check-event-count-fault check-flag-proof check-flag-proof-fault check-spares-all check-spares-fault check-access-all check-access-fault \
   check-fingerprint-all top-threads-trial
 
 define signoff_rules

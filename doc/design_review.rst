@@ -296,3 +296,55 @@ minor findings were shown. Each has a test or run.
        negative one. The flag's own gates take the spares nearest to its register first.
      - The before-and-after table in runs/release_1_3_stage.rst (worst tower register +111.0 ps at SS after +122.5
        ps), and release 1.3's sign-off timing.
+
+Release 1.4 plan
+----------------
+
+The plan of release 1.4, the top laid out again with release 1.3's flag in its RTL, its clock at the specified
+arrival and a new base for metal-only changes, was reviewed in the same way, with the requirements, the whole plan,
+the earlier findings and the project as it stood. Two major findings and one minor one were shown. Each has a test or
+run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 30 30 28
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - 31
+     - major
+     - An assertion on the flag's register in the bench reaches inside the design. The sign-off bench may not, and it
+       also runs on the synthesized and final netlists, which are flat (registers named like
+       ``u_ingest.since_accept[5]$_SDFFE_PP0P_``), so the bench would not build on the top's netlists. On random
+       starts such an assertion also fires unless it is held off until reset.
+     - The bench stays at the ports. The interface specification states the edge at which a status read samples the
+       register after its header, in an idle readback path and behind another read, and case ``mask`` puts read
+       headers at those offsets around a flagged sof, so that a set one edge early or late reads back otherwise.
+     - Bench run ``mask`` on the RTL and both netlists, and the two timing mutants of the flag, each applied by hand
+       to a copy of the RTL and failing it (tb/README.rst, Masked flag mutants).
+   * - 32
+     - major
+     - A metal-only trial can't show that every spare's pins are reachable. Release 1.3 met a shut-in output
+       (``spare_26_nor2x1/Y``, no access point) 37 um out, in the ring beyond the nearest islands, and a trial that
+       takes a few gates from the nearest islands, no spare flop, and revision moves under 1 um passes with that case
+       still in the new base.
+     - An own check on every level's final layout, with every other net held as a metal-only change holds it, finds
+       an access point for every pin of every spare gate, spare flop and free revision tie cell and fails on any pin
+       without one. The trial takes spares of every kind, a spare flop among them, from the nearest islands and from
+       the ring beyond.
+     - ``make check-access-all`` (every pin of the three levels reached) and ``make check-access-fault`` (a held wire
+       over a spare's output, caught alone), runs/access_check.rst, and the metal-only trial on release 1.4's top,
+       runs/trial_1_4.rst.
+   * - 33
+     - minor
+     - The third survivor, a clear that wins over a set at the same edge, was called unreachable, but no proof was
+       run, and release 1.4 writes the flag's logic anew, so nothing covers the new RTL.
+     - The argument is made again on release 1.4's RTL, and a formal check of the ingest, the packet decoder and the
+       control registers, with every other input free, proves it: no status clear of bit 6 meets a flagged written
+       word, and bit 6 equals a register in which a clear wins.
+     - ``make check-flag-proof`` (k-induction at depth 4 and a bounded run of 40 cycles) and its fault trial, in
+       which packet words set the flag and the bounded run fails; the mutant notes of the bench (tb/README.rst,
+       Masked flag mutants).

@@ -1,0 +1,7 @@
+// Tie cells of the revision pairs as constants, for the proof.
+module TIEHIx1_ASAP7_75t_R(output wire H);
+  assign H = 1'b1;
+endmodule
+module TIELOx1_ASAP7_75t_R(output wire L);
+  assign L = 1'b0;
+endmodule
