@@ -293,18 +293,16 @@ include flow/fingerprint.mk
 include flow/handoff.mk
 include flow/mask_list.mk
 
-# METAL-ONLY CHANGES
-include eco/release_1_3/release.mk
-
 # SIGN-OFF
 # Every level rebuilt to its GDS from the committed files, the sign-off command's whole run at each level (the
-# partitions first, since the top's run reads their verdicts), then the project's own checks and release 1.3's
-# stage, sign-off and checks, every one of them run even after one fails, so that each result is on record. SIGNOFF_RECORD=--record writes the figures to runs/signoff.csv.
+# partitions first, since the top's run reads their verdicts), then the project's own checks, every one of them run
+# even after one fails, so that each result is on record. SIGNOFF_RECORD=--record writes the figures to
+# runs/signoff.csv.
 SIGNOFF_RECORD ?=
 OWN_CHECKS := check-floorplan-all check-floorplan-final-all check-reset-x check-exchange-latency check-scan-shift-all \
   check-routed-all check-shares-all check-flat-timing check-budgets check-clock-slew-all equiv-all check-top-drc-markers \
-  check-event-count check-event-count-fault check-flag-proof check-flag-proof-fault check-spares-all check-spares-fault check-access-all check-access-fault \
-  check-fingerprint-all top-threads-trial
+  check-event-count check-event-count-fault check-flag-proof check-flag-proof-fault check-spares-all check-spares-fault \
+  check-access-all check-access-fault check-fingerprint-all top-threads-trial
 
 define signoff_rules
 .PHONY: signoff-$(1)
@@ -320,11 +318,9 @@ signoff-supercluster_builder: signoff-cluster_tile signoff-cluster_merger top-pi
 top-pin-order: final-supercluster_builder
 	$(MAKE) pin-order
 
-# Release 1.3's marker check reads the markers of its whole run, so it follows that run's make call.
 .PHONY: signoff
 signoff: signoff-supercluster_builder
-	@status=0; $(MAKE) -k $(OWN_CHECKS) $(RELEASE13_SIGNOFF_STEPS) || status=1; \
-	  $(MAKE) release13-drc-markers || status=1; exit $$status
+	$(MAKE) -k $(OWN_CHECKS)
 
 # At the top the deck reads inside the tiles' SRAM stand-ins, which have no layout (signoff/pending). For that one
 # rule, every marker of the top's whole run must lie over an SRAM.

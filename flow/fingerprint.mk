@@ -3,7 +3,7 @@
 # fill, decaps, taps, spares, macros and partitions), a digest of the wires and vias of each layer from M2 to M9, and
 # the settings that built it. A release's fingerprints are committed, because its routed databases are rebuilt and
 # not stored. A stage that starts from a released database must depend on check-fingerprint-all (as in
-# "release13-stage: check-fingerprint-all"), so that make stops ahead of it when a rebuilt level is not the released
+# "trial14-stage: check-fingerprint-all"), so that make stops ahead of it when a rebuilt level is not the released
 # one.
 FINGERPRINT_DIR ?= doc
 FINGERPRINT_LISTING_DIR ?= $(BUILD)/fingerprint_record
