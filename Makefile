@@ -293,6 +293,17 @@ include flow/fingerprint.mk
 include flow/handoff.mk
 include flow/mask_list.mk
 
+# METAL-ONLY TRIAL
+# A metal-only change on release 1.4's rebuilt top, kept as a record and run apart from make signoff: the stage, its
+# sign-off configuration, both equivalence runs, the clock spacing fault trial, the own checks in its tree, the spare
+# table, and the marker check after its sign-off.
+include eco/trial_1_4/trial.mk
+
+.PHONY: trial14-all
+trial14-all:
+	@status=0; $(MAKE) -k $(TRIAL14_SIGNOFF_STEPS) || status=1; \
+	  $(MAKE) trial14-drc-markers || status=1; exit $$status
+
 # SIGN-OFF
 # Every level rebuilt to its GDS from the committed files, the sign-off command's whole run at each level (the
 # partitions first, since the top's run reads their verdicts), then the project's own checks, every one of them run
