@@ -248,15 +248,15 @@ checkout of its commit.
 Metal-only changes
 ------------------
 
-Release 1.2 is the base of later fixes on the metal layers alone, on wafers whose base layers are already made. Each
-level has islands of spare cells on a grid over its standard-cell area (specification, Spare cells and revision):
+Release 1.4 is the base of later fixes on the metal layers alone, on wafers whose base layers are already made: its
+top, and the partitions of release 1.2 that it keeps. Each level has islands of spare cells on a grid over its standard-cell area (specification, Spare cells and revision):
 
 =============== ======= ======= ============== ========================= ===============================
 Level           Islands Spares  Share          Farthest logic cell       Spare flops in chains
 =============== ======= ======= ============== ========================= ===============================
 cluster_tile    56      896     1.02%          14.4 um from an island    112, chains of 397 to 398
 cluster_merger  24      384     1.02%          15.9 um                   48, chains of 331 to 332
-top             53      848     11.1%          20.9 um                   106, chains of 183
+top             53      848     9.8%           20.8 um                   106, chains of 183 to 184
 =============== ======= ======= ============== ========================= ===============================
 
 An island holds INVx1, INVx3, BUFx2, BUFx4, NAND2x1, NOR2x1, AND2x2, OR2x2, XOR2x2, AO22x1, AOI22x1 and OAI22x1
@@ -279,21 +279,23 @@ data inputs low. A change uses them like this:
   (runs/fingerprint_trial.rst).
 - The router rewires neighbours and clock nets along with the changed nets, whatever their wire type, so the stage
   routes the changed nets in a scratch session in which every other net is special and held, splices the new wiring
-  into the changed DEF, and fails if any other net's wires differ from the start's.
+  into the changed DEF, and fails if any other net's wires differ from the start's. Around every shape of a held
+  clock net with a non-default rule it adds an obstruction wider by the rule's extra spacing, and it fails if any new
+  wire lies within that spacing of a clock wire.
+- Every pin of every spare and of the free cell of each revision pair reaches an access point of the router with
+  every other net held (``make check-access-all``, runs/access_check.rst).
 - Its sign-off configuration runs [frozen] against the release's final DEF with ``base_layers`` and ``clock_tree``
   kept and the layers that the change leaves named, and goals of no cell added, moved, removed or resized.
 
-Release 1.3 is the first such change (eco/release_1_3/, runs/release_1_3_stage.rst). Its stage runs at four threads
-(``RELEASE13_THREADS``), which release 1.3's own fingerprint records (doc/release_1_3/fingerprint_supercluster_builder.txt,
-with its wires), so that a second change can start from it; a stage run at six threads is refused
-(``make release13-threads-trial``). It took 22 of the top's 848 spares from nine islands and changed 56 nets on V1 to
-V6 and M2 to M7, which are its mask list. M1, M8 and M9 keep every shape.
+Release 1.3 was the first such change, on release 1.2's top (runs/release_1_3_stage.rst); its commit builds it. On
+release 1.4's top a trial, kept as a record, took 25 spare gates of every kind and two spare flops from six islands,
+the nearest and the ring beyond them, for a status bit 7 and revision 6, and changed 53 nets on V1 to M7 with no new
+wire within the clock rule's spacing (eco/metal_only/, eco/trial_1_4/, runs/trial_1_4.rst, ``make trial14-all``).
+The stage runs at four threads, which the changed top's fingerprint records.
 
 The hand-off of each level holds its spare table (LEVEL_spares.tsv: level, instance, master, place and orientation of
-every spare cell and, at the top, of every revision tie cell) and its fingerprint. Release 1.3's top adds
-mask_list.txt, the GDS layers whose shapes differ from release 1.2's, from a layer-by-layer comparison of the two
-files, and supercluster_builder_spares_used.tsv, each spare taken into use with its function and place. Its spare
-table lists the spares left.
+every spare cell and, at the top, of every revision tie cell) and its fingerprint. A metal-only change adds the list
+of GDS layers that it changes and the table of the spares that it took into use.
 
 Reset and start-up
 ------------------
@@ -342,28 +344,15 @@ each file's sha256 and the commit it was built from, and
 - for the top, its SPEF at SS, TT and FF and budgets.json;
 - for every level, its spare table and its fingerprint (Metal-only changes).
 
-``make handoff`` also writes release 1.3's top into build/handoff/release_1_3/supercluster_builder, with the same
-views from the release's final layout and its mask list and table of spares taken into use. The partitions of release
-1.3 are those of release 1.2.
-
 The kit has one extraction rule set, so the SPEF of every corner carries the same wires. The SDC files source
 /opt/signoff/sdc.tcl, the sign-off command's helper, for ``at_mean_arrival``. None of these files is committed.
 
 Open items
 ----------
 
-- The top's drc is open on rule M4.W.3, a ``tool:`` row in signoff/pending for release 1.2's top and one for release
-  1.3's: at the top the deck reads inside the tiles' SRAM stand-ins, which have no layout, so the grid's via pads on
-  their 96 nm M4 rails stand alone (every marker over an SRAM stand-in). At the tile, where sign-off takes the
-  stand-in as its LEF pins, drc passes. ``make check-top-drc-markers`` and ``make release13-drc-markers`` stand in.
-  The top's sign-off verdict is therefore SIGNOFF OPEN in both releases, and the top is not signed off.
+- The top's drc is open on rule M4.W.3, a ``tool:`` row in signoff/pending: at the top the deck reads inside the tiles'
+  SRAM stand-ins, which have no layout, so the grid's via pads on their 96 nm M4 rails stand alone (every marker over
+  an SRAM stand-in). At the tile, where sign-off takes the stand-in as its LEF pins, drc passes. ``make
+  check-top-drc-markers`` stands in. The top's sign-off verdict is therefore SIGNOFF OPEN, and the top is not signed
+  off.
 - The SRAMs are stand-ins with a typical view only (above).
-- The top's own registers' mean clock arrival at SS is 412.9 ps, against the specification's target of 450 ps with 25
-  ps allowed (425 to 475 ps). The partitions' means, 433.2 to 438.4 ps, lie within it. The target serves the skew
-  between port registers, which is 40.4 ps against its 120 ps limit, and every flat setup and hold check passes at SS
-  and FF. At the clock tree stage the top's mean read 439.1 ps on estimated wires and fell to 412.9 ps on the
-  extracted ones. The cause is the estimate's pricing of the long clock nets, which the router lays on M6 and M7 at
-  about 0.7 of the estimated resistance (24.4 of the 26.2 ps), and the top's 106 spare flops on the tree add 10 ps of
-  it (runs/top_clock_arrival.rst). The fix, planned for the next full layout, prices the top's clock nets on M6 and
-  M7 and adds buffers ahead of the root until the own registers' estimate reaches 450 ps; a trial read 451.0 ps
-  flat. Release 1.3 keeps release 1.2's base layers and tree, so the item stands there too, at 413.7 ps.
