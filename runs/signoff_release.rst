@@ -341,3 +341,60 @@ release 1.3's top (build/handoff/release_1_3/supercluster_builder, 14 files with
 Release 1.2's top was not run with ``--release`` again: run 6 failed it on the M4.W.3 row alone, on the same layout.
 Release 1.3's top can't pass it either, since a release admits no pending row and its M4.W.3 row is open. Its
 ``--release`` run was started on that build and had not ended when these records were written.
+
+Run 8 (commit ``ed71e88``, release 1.4)
+----------------------------------------
+
+``make -j 2 signoff THREADS=6 SIGNOFF_RECORD=--record``, then ``make handoff THREADS=6``, in a fresh clone of release
+1.4's commit with an empty build folder and the layout at its pinned six threads, started before other work. make
+signoff ended after 107 minutes with exit code 0, and make handoff with exit code 0::
+
+   SIGNOFF PASS cluster_merger: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS cluster_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN supercluster_builder (not signed off): 29 passed; open: drc; not applicable: frozen, antenna, faults, record
+   fail rule/M4.W.3: 876 of 'M4 vertical width may not be an even integer multiple of its minimum width' ...
+   fingerprint: cluster_tile equals doc/fingerprint_cluster_tile.txt (168963 instances, ...)
+   fingerprint: cluster_merger equals doc/fingerprint_cluster_merger.txt (79427 instances, ...)
+   fingerprint: supercluster_builder equals doc/fingerprint_supercluster_builder.txt (58275 instances, ...)
+   thread trial: the top at 4 layout threads is refused, as it must be
+
+The partitions were rebuilt to their committed fingerprints, wires included, before the top's floorplan started, so
+their layouts are release 1.2's, and the top was rebuilt to release 1.4's fingerprint. The partitions' figures written
+by ``--record`` equal those of runs 6 and 7. The top's M4.W.3 row was tried again and failed as before, with 876
+markers, every one over an SRAM stand-in.
+
+================================================ =====================================================================
+Own check                                        Result
+================================================ =====================================================================
+check-floorplan-all, check-floorplan-final-all   pass at every level, placed and final (chains, chain ends, enable
+                                                 tree, pins, channels, utilization)
+check-reset-x                                    pass: control outputs known after a two-cycle reset from X, four
+                                                 readbacks with the identity at revision 5
+check-exchange-latency                           pass: labels 2 cycles to the neighbour on every link, event interval
+                                                 324 and latency 407 cycles
+check-scan-shift-all                             pass: 56, 36 and 8 chains shifted, 0 wrong bits
+check-routed-all                                 pass at SS and FF at every level
+check-shares-all                                 hold buffers 2.81%, 1.77%, 1.73%; SLVT 6.6%, 8.9%, 27.6%
+check-flat-timing                                pass at SS and FF in both modes: setup +37.3 ps and hold +27.8 ps at
+                                                 SS, hold +10.9 ps at FF; insertion 481.8 ps; port-register skew
+                                                 20.4 ps; mean arrivals at SS 464.2 (own), 462.0 to 462.1 (tiles),
+                                                 463.5 ps (merger), at FF 302.0, 304.5 to 304.6 and 304.5 ps
+check-budgets                                    pass on every path class at SS and FF, both modes; into the tiles
+                                                 304.6 of 400 ps at SS, at least 45.9 of 30 ps at FF
+check-clock-slew-all                             pass: worst 60.9 (tile), 50.9 (merger), 59.1 ps (top) at SS
+equiv-all                                        equivalent at every level
+check-top-drc-markers                            pass: 876 M4.W.3 markers over the 17 SRAM stand-ins
+check-event-count, -fault                        pass; the fault trial reads bit 14 wrong, as it must
+check-flag-proof, -fault                         pass (induction and 40-cycle bounded run); the faulty copy fails
+                                                 the bounded run at step 4, as it must
+check-spares-all, check-spares-fault             pass at every level (top: revision 5, 848 spares, farthest logic
+                                                 cell 20.8 um); both fault trials fail as they must
+check-access-all, check-access-fault             pass: 2,800, 1,200 and 2,658 pins, none without access; the fault
+                                                 copy fails on its one covered pin alone
+check-fingerprint-all, top-threads-trial         equal; the top at four layout threads refused on its thread count
+================================================ =====================================================================
+
+The top's whole run reads setup +64.7 ps at SS, hold +11.9 ps (worst corner), 242.4 mW, IR drop 1.22% and the
+bench's event interval 324 and latency 407 cycles. make handoff wrote the three levels' views into build/handoff/
+(12 files for the top, with its spare and tie-cell table of 917 cells, its fingerprint, budgets.json and the pin
+order).
