@@ -253,6 +253,29 @@ through the top's eight chains (183 to 184 flops each), the access of all 2,658 
 fingerprint (58,275 instances, as release 1.4's, and ``stage_threads 4``). The stage run again after the sign-off
 gave a final DEF and netlist byte for byte those of run 3.
 
+Run 4: the whole trial in release 1.4's signed-off tree
+--------------------------------------------------------
+
+``make trial14-all THREADS=6 SIGNOFF_RECORD=--record`` ran in the tree of make signoff run 8 (runs/signoff_release.rst),
+at commit ``acb7c6d``, after the partitions' own runs had judged their GDS there. It ended with exit code 0::
+
+   fingerprint: supercluster_builder equals doc/fingerprint_supercluster_builder.txt (58275 instances, ...)
+   trial 1.4 changed nets: 53
+   detailed route violations: 0, besides 5764 of held wires against the clock rule's obstructions
+   clock spacing: count 0
+   SIGNOFF OPEN supercluster_builder_trial_1_4 (not signed off): 30 passed; open: drc; not applicable: antenna, faults, record
+   trial 1.4 equivalence: the final netlist differs from main's RTL, as it must
+   trial 1.4 spacing fault: the count finds 1 shape(s) inside the clock rule's spacing on the copy, as it must
+   trial 1.4 spare tables: 27 spares taken, as eco/trial_1_4/spares_used.tsv lists
+   check_drc_markers: 876 M4.W.3 markers, 17 SRAM footprints
+
+Frozen (10 items) and the goals (8 items, 53 nets rerouted of at most 56) pass, levels passes there, and the record
+wrote the configuration's figures to runs/signoff.csv: setup +56.4 ps at SS, hold +11.9 ps, 242.4 mW. The run is open
+only on the M4.W.3 row, which signoff/pending lists for this configuration as a ``tool:`` row. Equivalence with the
+patched RTL passed, the spare check (revision 6), routed checks, scan shift, access (2,658 pins) and fingerprint
+(``stage_threads 4``) in the tree passed. The sign-off's mutant check reports survivor 10 (``control_data[14]`` stuck
+at 0 in the readback), which main's top has too.
+
 Weaknesses
 ----------
 
@@ -271,4 +294,5 @@ Not run
 - The mask list (layer-by-layer GDS comparison) and a second stage run at another thread count.
 - The project's reset-X, exchange latency, flat timing and budget checks in the trial's tree, and the model's own
   test on the patched model.
-- The partitions' own sign-off runs and a ``--record`` run, so levels and record stay failed in this run.
+- In runs 1 to 3, the partitions' own sign-off runs and a ``--record`` run, so levels and record failed there; run 4
+  has both.
