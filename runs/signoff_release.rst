@@ -398,3 +398,13 @@ The top's whole run reads setup +64.7 ps at SS, hold +11.9 ps (worst corner), 24
 bench's event interval 324 and latency 407 cycles. make handoff wrote the three levels' views into build/handoff/
 (12 files for the top, with its spare and tie-cell table of 917 cells, its fingerprint, budgets.json and the pin
 order).
+
+``signoff run --release`` was run on the partitions in the build of the layout inputs, whose fingerprints equal this
+run's, and on the top in this run's tree after make handoff::
+
+   SIGNOFF PASS cluster_merger: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cluster_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL supercluster_builder (not signed off): 30 passed; failed: drc; not applicable: frozen, antenna, faults
+
+The top can't pass ``--release`` while its M4.W.3 row is open: a release admits no pending row, and the row's 876
+markers are the same as in the whole run. The metal-only trial then ran in the same tree (runs/trial_1_4.rst, run 4).
