@@ -7,10 +7,10 @@ calibrated superclusters on a 64-bit stream at the same edge. It is one hard mac
 four hardened tiles (cluster_tile) and a hardened merger (cluster_merger). It is handed over as the views that
 ``make handoff`` writes (below), the pin order in doc/pin_order_supercluster_builder.tsv and the budget tables below.
 
-This is release 1.2 (commit ``c0a0c83``, doc/release_1.2.rst): every level laid out again with spare cells and a
-revision that a metal-only change can set. Its function is release 1.1's with revision 3. Figures are from ``make
-signoff`` run 6 of runs/signoff_release.rst, a clean checkout of release 1.2, and from the own checks that it ran,
-unless a section names another run.
+This is release 1.4 (commit ``ed71e88``, doc/release_1.4.rst): release 1.2's partitions, held to their fingerprints,
+and the top laid out again with its clock at the specified arrival. Its function is release 1.3's, with the masked
+flag (status bit 6) in the RTL and revision 5. Figures are from ``make signoff`` run 8 of runs/signoff_release.rst, a
+clean checkout of release 1.4, and from the own checks that it ran, unless a section names another run.
 
 Outline and partitions
 ----------------------
@@ -191,14 +191,14 @@ The 3% static IR-drop limit is shared as 2.0% at the top and 1.0% in each partit
 and 2 mW for the calibration SRAM. The stand-in SRAMs' Liberty gives 10.9 and 6.0 mW, which the partitions' own runs
 count in full. The top counts each partition at its power budget, 55 mW for a tile and 17 mW for the merger with their
 SRAMs at the assumed figures (signoff/supercluster_builder.toml). A tile meets its budget while its own run reads at
-most 86.6 mW, and the merger while its run reads at most 21.0 mW. The drops and powers of run 6 are:
+most 86.6 mW, and the merger while its run reads at most 21.0 mW. The drops and powers of run 8 are:
 
 =============== ========= =========== ================================================
 Level           Drop      Power       Notes
 =============== ========= =========== ================================================
 cluster_tile    0.75%     84.4 mW     SRAMs at Liberty; drop limit 1.0%, budget 86.6 mW
 cluster_merger  0.71%     19.9 mW     SRAMs at Liberty; drop limit 1.0%, budget 21.0 mW
-top             1.22%     242.3 mW    partitions at their budgets; drop limit 2.0%
+top             1.22%     242.4 mW    partitions at their budgets; drop limit 2.0%
 =============== ========= =========== ================================================
 
 Power is that of the workload case at TT, with every spare flop on its level's clock tree. The tile's 84.4 mW leaves

@@ -20,7 +20,7 @@ Port                             Dir   Width   Function
 ``sc_last``                      out   1       this word is an event's trailer
 ``sc_readback``                  out   1       this word is a readback word
 ``sc_data``                      out   64      supercluster, trailer or readback word
-``sb_ready``                     out   1       the ingest accepts words (low in reset and 4 cycles after)
+``sb_ready``                     out   1       the ingest accepts words (low from 4 cycles after ``rst_n`` falls until 4 cycles after it rises)
 ``sb_framing_error``             out   1       sticky: framing error
 ``sb_packet_error``              out   1       sticky: packet error
 ``sb_seed_overflow``             out   1       sticky: some tile found more than 16 seeds
@@ -110,7 +110,8 @@ Address  Name         Access   Reset        Bits
                                             6 masked (from release 1.3)
 2        identity     r        0x5CB0_05RR  31:16 ``5CB0``, 15:8 revision (1 in release 1.0, 2 in release 1.1,
                                             3 in release 1.2, 4 in release 1.3, 5 in release 1.4), 7:0 R
-3        events       r        0            complete events accepted since reset, modulo 2^32
+3        events       r        0            complete events accepted since reset, modulo 2^32, each counted
+                                            from three cycles after its word 287 at the pins
 ======== ============ ======== ============ ========================================================
 
 A write to a read-only register is ignored without a flag. A threshold write is seen from the next event whose sof follows
@@ -123,7 +124,8 @@ same cycle stays set.
 Status bit 6 (``masked``, from release 1.3) tells software that the mask took effect. It is set by a word that the
 ingest writes to the tiles with flag bit 15 set in at least one of its eight towers, while ``mask_enable`` is in force
 for that word, which is the value that the tile registers apply to it. The words written to the tiles are those of
-every event that the ingest accepts, the words written before the cut of a short or cut event included. A packet
+every event that does not start too close to the last accepted one, the words written before the cut of a short or
+cut event included. A packet
 word never sets it (bit 127 of a packet header is tower 7's bit 15), nor does a word of an event whose sof comes
 too close to the last accepted one, since such an event is never written. A word at the pins in cycle n sets the flag
 at the end of cycle n + 2, so it reads one from cycle n + 3 on. Reset and a status write of one to bit 6 clear it, as
@@ -158,7 +160,9 @@ Where requests meet
   in the order received, and each waits at most 64 cycles.
 - Readback order. Read packets are served in order, one item at a time, and their words leave in that order. A read that
   follows a write packet to the same table returns the written data. A write packet that arrives while an earlier read
-  packet is still being served may be seen by that read's later items or not: that order is free.
+  packet is still being served may be seen by that read's later items or not: that order is free. A write packet that
+  arrives after a read packet's header and before its last item is formed may be seen by its items or not: that order
+  is free.
 - Output slots. Supercluster and trailer words win every cycle. A readback word waits for a cycle with neither, and never
   splits an event's words.
 - Configuration while events are in flight. Thresholds, ``mask_enable`` and the window table follow the rule of the
@@ -244,7 +248,7 @@ Port                           Dir   Width   Function
 ``cfg_req_table``              in    1       0 window table, 1 calibration table
 ``cfg_req_address``            in    8
 ``cfg_req_data``               in    32
-``cfg_event_valid``            in    1       pulse: an event is complete; copy the pending window table
+``cfg_event_valid``            in    1       pulse: an accepted event is complete; copy the pending window table
 ``cfg_event``                  in    8       its event number
 ``rb_valid``                   out   1       pulse: readback data for the oldest read request
 ``rb_data``                    out   32

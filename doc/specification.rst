@@ -81,8 +81,8 @@ An event passes through four steps.
    tower (global eta and phi). A cluster whose sum is zero is not sent.
 4. Merging. Of the clusters not yet absorbed, the one with the highest ET seeds a supercluster (larger tile and index win
    a tie). A phi-eta window is looked up from its ET and eta, and every unabsorbed cluster inside the window is absorbed
-   into it. This repeats until every cluster is absorbed or 12 superclusters exist. Each supercluster is then calibrated
-   and the 12 are sorted by calibrated ET.
+   into it. This repeats until every cluster is absorbed or 12 superclusters exist. Each supercluster is calibrated as
+   soon as its round ends, and the superclusters are sorted by calibrated ET.
 
 Sweeps and exchange
 ~~~~~~~~~~~~~~~~~~~
@@ -156,8 +156,10 @@ one 32-bit item a word in bits 31 to 0 (bits 127 to 32 are ignored). A header is
 The header then gives opcode (bits 95 to 92), target (91 to 88), address (79 to 64) and count (63 to 48). A write carries
 count payload words, written at address, address + 1 and on. A read has no payload and queues count readback words. A
 header that is recognised but whose opcode is neither write (1) nor read (2), whose target is not 0, 1 or 2, whose count is
-0 or more than 32, or whose address range leaves the target's table, sets the packet error flag, and its payload words are skipped. The readback queue holds 4 read packets, the one being served
-included, and a read packet that finds it full is dropped with the packet error flag.
+0 or more than 32, or whose address range leaves the target's table, sets the packet error flag. The readback queue
+holds 4 read packets, the one being served included, and a read packet that finds it full is dropped with the packet
+error flag. The packet in service leaves the queue when its last item is formed, so a read header at the pins in cycle
+x finds room only if that item was formed by cycle x + 1.
 
 A 32-word packet of one item a word keeps the rate of table requests at one a cycle, so the merger's table request FIFO
 (32 entries, at least the longest packet) never overflows; the calibration reads of an event take the SRAM port for at
@@ -173,16 +175,20 @@ before it. To keep that while earlier events are still in the pipeline:
   starts the event, which it keeps until the event is done (the next start comes at least 324 cycles later, after the
   tile has finished);
 - the merger writes window entries into a pending table at once, and copies the whole pending table into one of four
-  event copies when an event is complete (copy event number mod 4). The merger's rounds read the copy of their event.
-  An event leaves the merger within 2 event periods of its sof, so four copies are never overwritten while in use.
+  event copies when an accepted event is complete (copy event number mod 4). The merger's rounds read the copy of their
+  event. An event's rounds end within 430 cycles of its last word at R = 2, and the next event that uses the same copy
+  (event number + 4) has its sof at least 973 cycles after this event's sof, so four copies are never overwritten while
+  in use.
 
 An event is complete when its word 287 arrives, and no packet can arrive between an event's sof and its word 287, so taking
 the copy at completion is the same as taking it at the sof.
 
 The calibration table is an SRAM and has one copy. A calibration write is performed within 64 cycles of its payload word,
 in the order received. An event whose calibration starts after that sees the new word. Every event whose sof follows the
-packet therefore sees it, since calibration starts at least 200 cycles after an event's last word. An event whose sof came
-before the packet (at most two are in flight) can see either the old or the new word for each supercluster.
+packet therefore sees it, because the packet's last payload word comes before the sof, at least 288 cycles ahead of the
+event's last word, far more than the 64 cycles in which a write is performed. Each supercluster is calibrated when its
+merger round ends, so an event whose sof came before the packet (at most two are in flight) can see either the old or
+the new word for each supercluster.
 
 Control registers
 ~~~~~~~~~~~~~~~~~
@@ -227,7 +233,7 @@ The flag is taken from the ingest's pin register, before the four-way split, so 
 hold the word's state a cycle later: the word was written, and one of its towers had bit 15. In that cycle the word
 passes the tile registers, and ``mask_enable`` holds the value that the mask gates apply to it, also after a write
 just before the sof. The flag takes the two registers and ``mask_enable`` as it stands. A word at the pins in cycle n
-sets the flag at the end of cycle n + 2, one cycle after the ingest flags would rise for a word of that cycle. The
+sets the flag at the end of cycle n + 2, at the same edge as the ingest flags of that word. The
 flag's register takes ``mask_enable``'s present value rather than its next one because the framing logic that decides
 ``event_write`` lies on the central channel, some 200 um from the status registers, and a flag in cycle n + 1 missed
 setup there by 278 ps (runs/release_1_3_stage.rst). A reset or a status write of one to bit 6 clears the flag, and a
@@ -239,18 +245,21 @@ Framing and errors
 The ingest has three states: hunting, in an event, and between events.
 
 - Hunting follows reset and every framing error. A word with sof starts an event. A recognised header is decoded as a
-  packet, so that tables can be loaded between reset and the first event. Every other word is discarded without a flag.
+  packet, so that tables can be loaded between reset and the first event, and the ingest keeps hunting after it.
+  Every other word, also one that follows such a packet, is discarded without a flag.
 - In an event, the 288 words must arrive in 288 consecutive cycles. A cycle without valid ends the event as short, and an
   sof at word 1 to 287 ends it and starts a new one. Both are framing errors, and the cut event is discarded.
 - Between events, an sof starts an event and a recognised header a packet. A valid word that is neither is a framing error
   (such as word 288 of a long event) and sends the ingest to hunting.
 
-A complete event whose sof came less than 324 cycles after the sof of the previous accepted event is discarded as a
-framing error, because the tiles could not take it.
+An accepted event is a complete event that is not discarded. A complete event whose sof came less than 324 cycles after
+the sof of the previous accepted event is discarded as a framing error, because the tiles could not take it. That flag
+rises three cycles after the event's word 287 is at the pins.
 
 Payload words of a packet need not arrive in consecutive cycles. An sof ends a packet early and keeps the items already
-written, without a flag, since the sof itself is legal. The payload of a header that sets the packet error flag is skipped for count words,
-even above 32, unless an sof comes first.
+written, without a flag, since the sof itself is legal. A read header that sets the packet error flag, or a read dropped
+on a full queue, skips nothing. Any other header that sets it skips count words, even above 32, unless an sof comes
+first.
 
 A discarded event is never processed and sends nothing. The tiles change their write buffer only when an event is
 complete, so a cut event's words are overwritten by the next one. Each event's trailer word carries its event number: the
@@ -287,8 +296,8 @@ sweeps, n of at most 8                      n (36/R + 4)            54 to 134   
 accumulation, one row a cycle               36 + 6                  134 to 176   230 to 272
 partial return                              16 + 4                  176 to 196   272 to 292
 clusters to the merger                      16 + 2                  196 to 214   292 to 310
-merger rounds, at most 12                   12 x 10                 214 to 334   310 to 430
-calibration, sort, output                   40                      334 to 374   430 to 470
+merger rounds, each calibrated as it ends   12 x 10                 214 to 334   310 to 430
+last calibration, sort, output              40                      334 to 374   430 to 470
 =========================================== ======================= ============ ============
 
 The tile is busy for at most 306 cycles at R = 2 (4 + 42 + 4 + 176 + 42 + 20 + 18, counted from its start at cycle 4), and
@@ -311,7 +320,8 @@ Reset
 partition's ``rst_n`` and to the top's own logic, and every partition registers it once more. All logic therefore enters
 reset four cycles after ``rst_n`` falls at the port and leaves it in the same cycle, four cycles after ``rst_n`` rises.
 Words in the four cycles after ``rst_n`` falls still reach the ingest, but what they start is cleared by the reset
-(a calibration-table write among them can still complete). Every control register has a synchronous reset,
+(a calibration-table write among them can still complete). The outputs and the ``sb_`` flags hold their reset values
+from five cycles after ``rst_n`` falls, the cycle after ``sb_ready`` falls. Every control register has a synchronous reset,
 so one cycle of ``rst_n`` low (the minimum reset length) clears every pipeline. Data registers are not reset, because a
 valid bit guards each of them. The SRAMs keep their contents, and the tower buffers are marked empty.
 

@@ -649,8 +649,8 @@ class Stream:
         if error:
             self._packet_error(cycle, error)
             if count:
-                # A read has no payload, so whether its error skips words is open; only words that
-                # act the same either way may follow it.
+                # A failed read skips nothing, which the model does not follow, so only words that act the
+                # same whether skipped or not may follow it.
                 self.packet = {"kind": "skip", "remaining": count, "certain": opcode != OPCODE_READ}
             return
         if opcode == OPCODE_WRITE:
