@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import json
 import os
 import re
 import shutil
@@ -28,6 +29,8 @@ def parse_arguments():
     parser.add_argument("--lib", action="append", default=[])
     parser.add_argument("--box", action="append", default=[])
     parser.add_argument("--remove-port", action="append", default=[])
+    parser.add_argument("--constant-output", action="append", default=[],
+                        help="NAME[MSB:LSB]=VALUE or NAME[BIT]=VALUE: output bits that the RTL ties to VALUE")
     parser.add_argument("--hold", action="append", default=[], help="NAME=VALUE")
     parser.add_argument("--clock", action="append", default=[])
     parser.add_argument("--reset", help="NAME=VALUE: both designs start from this input held for --reset-cycles ticks")
@@ -85,6 +88,78 @@ def strip_header(lines, removed_ports):
     return match.group(1) + ",\n    ".join(kept) + ");\n"
 
 
+# CONSTANT OUTPUT BITS
+# The reference keeps a port whose bits the RTL ties to a constant. In the netlist copy each such bit is cut from
+# its driver, which then drives a wire of its own, and is assigned the constant, so the port stays on both sides
+# and its other bits are compared. Any use of the port that is not one driver a bit is refused.
+def parse_constant_output(spec):
+    match = re.fullmatch(r"(\w+)\[(\d+)(?::(\d+))?\]=([01])", spec)
+    if not match:
+        fail(f"--constant-output {spec} is not NAME[MSB:LSB]=0, NAME[MSB:LSB]=1 or NAME[BIT]=0 or 1")
+    name, high, low, value = match.group(1), int(match.group(2)), match.group(3), match.group(4)
+    low = high if low is None else int(low)
+    if low > high:
+        fail(f"--constant-output {spec}: the range must be written MSB:LSB")
+    return name, list(range(low, high + 1)), value
+
+
+def tie_outputs(path, specs, removed_ports):
+    with open(path) as netlist:
+        text = netlist.read()
+    tied = []
+    for spec in specs:
+        name, bits, value = parse_constant_output(spec)
+        if name in removed_ports:
+            fail(f"{name} is both removed and held at a constant")
+        declaration = re.search(rf"^ output \[(\d+):(\d+)\] {name};\n", text, re.M)
+        if not declaration:
+            fail(f"the netlist has no output bus {name}")
+        high, low = int(declaration.group(1)), int(declaration.group(2))
+        if bits[0] < low or bits[-1] > high:
+            fail(f"{spec} is outside {name}[{high}:{low}]")
+        body_start = declaration.end()
+        body = text[body_start:]
+        if re.search(rf"(?<![\w\\.]){name}(?!\s*\[\d+\])(?!\w)", body):
+            fail(f"the netlist uses {name} other than bit by bit")
+        if re.search(rf"\\{name}\[", body):
+            fail(f"the netlist names bits of {name} as escaped identifiers")
+        wires = []
+        for bit in bits:
+            token = re.compile(rf"(?<![\w\\])({re.escape(name)}\[{bit}\])(?![\w\[])")
+            uses = token.findall(body)
+            driver = re.search(rf"(?:\.\w+\(\s*|^ assign\s+){re.escape(name)}\[{bit}\](?:\s*\)|\s*=)", body, re.M)
+            if len(uses) != 1 or not driver:
+                fail(f"{name}[{bit}] appears {len(uses)} times in the netlist, not once as a pin connection or "
+                     "the left side of an assignment")
+            wire = f"{name}_{bit}_cut"
+            if re.search(rf"(?<![\w\\]){wire}(?!\w)", text):
+                fail(f"the netlist already has a net {wire}")
+            body = token.sub(wire, body)
+            wires.append((wire, f" assign {name}[{bit}] = 1'b{value};\n"))
+        end = body.rfind("endmodule")
+        if end < 0:
+            fail(f"{path} has no endmodule")
+        text = (text[:body_start] + "".join(f" wire {wire};\n" for wire, _ in wires) + body[:end]
+                + "".join(assign for _, assign in wires) + body[end:])
+        tied.append(f"{name}[{bits[-1]}:{bits[0]}]={value}")
+    with open(path, "w") as netlist:
+        netlist.write(text)
+    return tied
+
+
+# The outputs or box pins at which the report shows a difference, as one line
+def differing_points(path):
+    try:
+        with open(path) as file:
+            comparison = json.load(file).get("comparison", {})
+    except (OSError, ValueError):
+        return ""
+    names = [difference.get("golden", "?") for difference in comparison.get("differences", [])]
+    if not names:
+        return ""
+    return " ".join(names) + (" and more" if comparison.get("differences_truncated") else "")
+
+
 def link_or_copy(source, target):
     try:
         os.link(source, target)
@@ -136,6 +211,9 @@ def main():
     # NETLIST
     netlist = os.path.join(inputs, "net.v")
     dropped = copy_netlist(args.netlist, netlist, args.remove_port)
+    tied = tie_outputs(netlist, args.constant_output, args.remove_port) if args.constant_output else []
+    if tied:
+        print(f"equivalence: the netlist copy holds {' '.join(tied)}, cut from their drivers")
 
     # HINTS
     # The checker takes no path through a symbolic link or above its folder, so the stages are hard-linked below it.
@@ -195,6 +273,9 @@ def main():
         file.write("\n".join([summary, *claim[-1:]]) + "\n")
     if status != 0:
         print("".join(lines[-25:]), end="")
+        differing = differing_points(os.path.join(work, "report.json"))
+        if differing:
+            print(f"equivalence: differing points: {differing}")
         fail(f"{summary}, see {work}/run.log")
     print(f"equivalence: {summary}")
     print(f"equivalence: {claim[-1] if claim else 'no verdict line in run.log'}")

@@ -47,9 +47,10 @@ EQUIV_CELL_LIBS = $(foreach vt,RVT LVT SLVT,$(addprefix $(EQUIV_LIB_DIR)/asap7sc
   SIMPLE_$(vt)_SS_nldm_211120.lib.gz AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
   SEQ_$(vt)_SS_nldm_220123.lib))
 
-# $(call equiv_command,LEVEL,WORK_DIR,NETLIST,STAGES_DIR,MACROS,BOXES,CLOCKS,HELD_INPUTS,REMOVED_OUTPUTS,SOURCES)
+# $(call equiv_command,LEVEL,WORK_DIR,NETLIST,STAGES_DIR,MACROS,BOXES,CLOCKS,HELD_INPUTS,REMOVED_OUTPUTS,SOURCES[,CONSTANT_OUTPUTS])
 equiv_command = python3 $(EQUIV_SCRIPT) --level $(1) --work $(2) --netlist $(3) --stages $(4) \
   $(addprefix --lib ,$(EQUIV_CELL_LIBS) $(foreach macro,$(5),$(EQUIV_LIB_DIR)/$(macro).lib)) $(addprefix --box ,$(6)) \
   $(addprefix --clock ,$(7)) $(addprefix --hold ,$(8)) $(addprefix --remove-port ,$(9)) \
+  $(foreach bits,$(11),--constant-output '$(bits)') \
   $(if $(EQUIV_RESET),--reset $(EQUIV_RESET) --reset-cycles $(EQUIV_RESET_CYCLES)) \
   --budget $(EQUIV_BUDGET_S) --threads $(THREADS) --synth-exe $(SYNTH_EXE) --equiv-exe $(EQUIV_EXE) $(10)
