@@ -165,7 +165,7 @@ KIT_CELL_MODELS := $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcel
 SCAN_CELL_DIR := $(CHECK_DIR)/cells
 # A netlist to shift in place of the one written from the database, for a trial of the check itself
 SCAN_SHIFT_NETLIST ?=
-scan_stubs_supercluster_builder := cluster_tile cluster_merger
+scan_partitions_supercluster_builder := cluster_tile cluster_merger
 
 $(SCAN_CELL_DIR)/cells.f: FORCE
 	@[ -n "$(strip $(KIT_CELL_MODELS))" ] || { echo "no cell models in $(FLOW_HOME)/platforms/asap7"; exit 1; }
@@ -182,49 +182,106 @@ $(SCAN_CELL_DIR)/cells.f: FORCE
 	@mv $@.new $@
 
 # The netlist and the chain table come from the final database, with the hold delay cells in the chains. At the
-# top the partitions are empty modules, so only the top's own chains are shifted there.
+# top each partition is a model with one flop a chain, so the chains through the partitions are shifted along with
+# the top's own.
+# $(call scan_shift_sim,LEVEL,DIR,NETLIST): the bench on NETLIST, with its file list and log in DIR
+scan_shift_sim = mkdir -p $(2) && { cat $(SCAN_CELL_DIR)/cells.f; \
+  printf '%s\n' $(abspath $(foreach m,$(layout_macros_$(1)),tb/macros/$(m).sv) \
+    $(if $(scan_partitions_$(1)),$(RTL_DIR)/supercluster_pkg.sv $(BUILD)/$(1)/scan/partition_models.sv) \
+    $(3) $(BUILD)/$(1)/scan/scan_ports.sv tests/scan_shift/scan_shift_tb.sv); } > $(2)/files.f \
+  && $(call check_sim_command,$(2)/files.f,scan_shift_tb,$(CHECK_SEED)) \
+    +chains=$(abspath $(BUILD)/$(1)/scan/chains.tsv) > $(2)/sim.log 2>&1
+
 define scan_shift_rules
 $(BUILD)/$(1)/scan/$(1).v: $(BUILD)/$(1)/final/$(1).gds tests/scan_shift/chains.tcl
 	@mkdir -p $$(@D)
-	@$$(call layout_env,$(1)) SCAN_DIR=$$(@D) SCAN_ODB=$(BUILD)/$(1)/final/$(1).odb $(PNR_EXE) -exit tests/scan_shift/chains.tcl \
-	  > $$(@D)/chains.log 2>&1 \
+	@$$(call layout_env,$(1)) THREADS=$(THREADS) SCAN_DIR=$$(@D) SCAN_ODB=$(BUILD)/$(1)/final/$(1).odb $(PNR_EXE) -exit \
+	  tests/scan_shift/chains.tcl > $$(@D)/chains.log 2>&1 \
 	  || { rm -f $$@; tail -n 25 $$(@D)/chains.log; exit 1; }
 	@grep '^scan trace' $$(@D)/chains.log
 
 .PHONY: check-scan-shift-$(1)
-check-scan-shift-$(1): $(BUILD)/$(1)/scan/$(1).v $(if $(scan_stubs_$(1)),$(BUILD)/$(1)/scan/partition_stubs.sv) \
+check-scan-shift-$(1): $(BUILD)/$(1)/scan/$(1).v $(if $(scan_partitions_$(1)),$(BUILD)/$(1)/scan/partition_models.sv) \
   $(SCAN_CELL_DIR)/cells.f
-	@{ cat $(SCAN_CELL_DIR)/cells.f; \
-	  printf '%s\n' $(abspath $(foreach m,$(layout_macros_$(1)),tb/macros/$(m).sv) \
-	    $(if $(scan_stubs_$(1)),$(RTL_DIR)/supercluster_pkg.sv $(BUILD)/$(1)/scan/partition_stubs.sv) \
-	    $(or $(SCAN_SHIFT_NETLIST),$(BUILD)/$(1)/scan/$(1).v) $(BUILD)/$(1)/scan/scan_ports.sv \
-	    tests/scan_shift/scan_shift_tb.sv); } > $(BUILD)/$(1)/scan/files.f
-	$$(call run_check,$(BUILD)/$(1)/scan,scan_shift_tb,SCAN-SHIFT,+chains=$(abspath $(BUILD)/$(1)/scan/chains.tsv))
+	@$$(call scan_shift_sim,$(1),$(BUILD)/$(1)/scan,$$(or $$(SCAN_SHIFT_NETLIST),$(BUILD)/$(1)/scan/$(1).v)); \
+	  status=$$$$?; \
+	  grep '^SCAN-SHIFT' $(BUILD)/$(1)/scan/sim.log; \
+	  if [ $$$$status -ne 0 ] || ! grep -q '^SCAN-SHIFT PASS' $(BUILD)/$(1)/scan/sim.log; then \
+	    tail -n 25 $(BUILD)/$(1)/scan/sim.log; echo "SCAN-SHIFT did not pass, see $(BUILD)/$(1)/scan/sim.log"; exit 1; \
+	  fi
 endef
 $(foreach level,$(LEVELS),$(eval $(call scan_shift_rules,$(level))))
 
-# Each partition's port list from its RTL, with no body
-$(BUILD)/supercluster_builder/scan/partition_stubs.sv: \
-  $(foreach p,$(scan_stubs_supercluster_builder),$(RTL_DIR)/$(p).sv)
+# Scan models of the partitions, generated from their RTL port lists: each scan_in bit reaches the same bit of
+# scan_out through one flop on clk while scan_en is high, and every other output is left unassigned.
+$(BUILD)/supercluster_builder/scan/partition_models.sv: \
+  $(foreach p,$(scan_partitions_supercluster_builder),$(RTL_DIR)/$(p).sv)
 	@mkdir -p $(@D)
-	@for file in $^; do sed -n '/^module/,/^);/p' $$file; echo endmodule; done > $@
+	@for file in $^; do \
+	  sed -n '/^module/,/^);/p' $$file; \
+	  printf '%s\n' '' '  always_ff @(posedge clk)' '    if (scan_en)' '      scan_out <= scan_in;' 'endmodule' ''; \
+	done > $@
 
 check-scan-shift-all: $(addprefix check-scan-shift-,$(LEVELS))
 
+# FAULT TRIAL
+# A copy of the top's shift netlist with the drivers of two return wires exchanged, those of a chain through
+# u_tile_1 and of one through u_tile_2. The bench must pass on the netlist and fail on the copy, at those two
+# outputs alone.
+SCAN_FAULT_PORTS ?= scan_out[67] scan_out[125]
+SCAN_FAULT_DIR = $(BUILD)/supercluster_builder/scan_fault
+SCAN_FAULT_NETLIST = $(SCAN_FAULT_DIR)/supercluster_builder_swapped.v
+scan_top_netlist = $(BUILD)/supercluster_builder/scan/supercluster_builder.v
+
+$(SCAN_FAULT_NETLIST): $(scan_top_netlist) tests/scan_shift/swap_outputs.py
+	@mkdir -p $(@D)
+	@python3 tests/scan_shift/swap_outputs.py --netlist $< --out $@ $(foreach port,$(SCAN_FAULT_PORTS),'$(port)')
+
+.PHONY: check-scan-shift-fault
+check-scan-shift-fault: $(SCAN_FAULT_NETLIST) $(BUILD)/supercluster_builder/scan/partition_models.sv \
+  $(SCAN_CELL_DIR)/cells.f
+	@rm -rf $(SCAN_FAULT_DIR)/clean $(SCAN_FAULT_DIR)/swapped
+	@dir=$(SCAN_FAULT_DIR); failed=0; \
+	  $(call scan_shift_sim,supercluster_builder,$(SCAN_FAULT_DIR)/clean,$(scan_top_netlist)); status=$$?; \
+	  grep '^SCAN-SHIFT' $$dir/clean/sim.log; \
+	  if [ $$status -eq 0 ] && grep -q '^SCAN-SHIFT PASS' $$dir/clean/sim.log; then \
+	    echo "scan shift fault trial: clean netlist PASS as expected"; \
+	  else \
+	    echo "scan shift fault trial: clean netlist does not pass, see $$dir/clean/sim.log"; failed=1; \
+	  fi; \
+	  $(call scan_shift_sim,supercluster_builder,$(SCAN_FAULT_DIR)/swapped,$(SCAN_FAULT_NETLIST)); status=$$?; \
+	  grep '^SCAN-SHIFT' $$dir/swapped/sim.log; \
+	  wrong=$$(sed -n 's/^SCAN-SHIFT: wrong bits at //p' $$dir/swapped/sim.log | tr ' ' '\n' | sed 's/:.*//' | sort); \
+	  expected=$$(printf '%s\n' $(foreach port,$(SCAN_FAULT_PORTS),'$(port)') | sort); \
+	  if [ $$status -ne 0 ] && grep -q '^SCAN-SHIFT FAIL' $$dir/swapped/sim.log && [ "$$wrong" = "$$expected" ]; then \
+	    echo "scan shift fault trial: $(SCAN_FAULT_PORTS) swapped FAIL as expected, at those outputs alone"; \
+	  else \
+	    echo "scan shift fault trial: $(SCAN_FAULT_PORTS) swapped not caught alone, see $$dir/swapped"; failed=1; \
+	  fi; \
+	  [ $$failed -eq 0 ] && echo "scan shift fault trial: PASS" || { echo "scan shift fault trial: FAIL"; exit 1; }
+
 # EQUIVALENCE
 # Each level's final netlist against its RTL, with the SRAMs and, at the top, the partitions compared at their pins.
-# Scan is held off, and the scan outputs are taken off both sides because the RTL ties them to zero.
+# Scan is held off. A partition's RTL ties all of scan_out to zero, so the port is taken off both sides. The top's
+# ties only the outputs of its own chains: those bits are held at zero in the netlist copy, and the outputs that
+# return from the partitions are compared.
 EQUIV_CLOCKS := clk
 EQUIV_HELD_INPUTS := scan_en=0
 EQUIV_REMOVED_OUTPUTS := scan_out
+equiv_removed_outputs_cluster_tile := $(EQUIV_REMOVED_OUTPUTS)
+equiv_removed_outputs_cluster_merger := $(EQUIV_REMOVED_OUTPUTS)
+equiv_constant_outputs_supercluster_builder := scan_out[7:0]=0
 # A level whose registers the reference can't pair from power-up alone starts both designs from rst_n held low
 EQUIV_RESET ?=
 EQUIV_RESET_CYCLES ?=
 equiv_boxes_supercluster_builder := cluster_tile cluster_merger
 
-# $(call equiv_level,LEVEL): the stages of synthesis guide the search, and nothing in them is taken on trust
-equiv_level = $(call equiv_command,$(1),$(BUILD)/$(1)/equiv,$(BUILD)/$(1)/final/$(1).v,$(BUILD)/$(1)/synth/stages, \
-  $(layout_macros_$(1)),$(equiv_boxes_$(1)),$(EQUIV_CLOCKS),$(EQUIV_HELD_INPUTS),$(EQUIV_REMOVED_OUTPUTS),$(RTL_SOURCES))
+# $(call equiv_netlist,LEVEL,WORK_DIR,NETLIST): the stages of synthesis guide the search, and nothing in them is
+# taken on trust.
+equiv_netlist = $(call equiv_command,$(1),$(2),$(3),$(BUILD)/$(1)/synth/stages, \
+  $(layout_macros_$(1)),$(equiv_boxes_$(1)),$(EQUIV_CLOCKS),$(EQUIV_HELD_INPUTS),$(equiv_removed_outputs_$(1)), \
+  $(RTL_SOURCES),$(equiv_constant_outputs_$(1)))
+equiv_level = $(call equiv_netlist,$(1),$(BUILD)/$(1)/equiv,$(BUILD)/$(1)/final/$(1).v)
 
 define equiv_rules
 .PHONY: equiv-$(1)
@@ -235,6 +292,23 @@ $(foreach level,$(LEVELS),$(eval $(call equiv_rules,$(level))))
 
 .PHONY: equiv-all
 equiv-all: $(addprefix equiv-,$(LEVELS))
+
+# The top's check on the shift check's copy with two return wires exchanged: it passes only when the checker
+# finds the copy different from the RTL, and only at those outputs.
+.PHONY: equiv-scan-fault
+equiv-scan-fault: $(SCAN_FAULT_NETLIST)
+	@$(call equiv_netlist,supercluster_builder,$(SCAN_FAULT_DIR)/equiv,$(SCAN_FAULT_NETLIST)) \
+	  > $(SCAN_FAULT_DIR)/equiv.log 2>&1; status=$$?; \
+	  grep '^equivalence:' $(SCAN_FAULT_DIR)/equiv.log; \
+	  points=$$(sed -n 's/^equivalence: differing points: //p' $(SCAN_FAULT_DIR)/equiv.log | sed 's/ and more$$//'); \
+	  others=$$(echo "$$points" | tr ' ' '\n' | grep -vxF $(foreach port,$(SCAN_FAULT_PORTS),-e '$(port)')); \
+	  if [ $$status -ne 0 ] && grep -q ': not equivalent (exit 1,' $(SCAN_FAULT_DIR)/equiv/verdict.txt 2>/dev/null \
+	    && [ -n "$$points" ] && [ -z "$$others" ]; then \
+	    echo "equivalence fault trial: $(SCAN_FAULT_PORTS) swapped FAIL as expected, differing at $$points"; \
+	  else \
+	    echo "equivalence fault trial: $(SCAN_FAULT_PORTS) swapped not found alone, see $(SCAN_FAULT_DIR)/equiv.log"; \
+	    exit 1; \
+	  fi
 
 # ROUTED CHECKS
 # What CI must not let through on a routed layout: an unconstrained endpoint, a constraint that matches nothing, an
@@ -310,10 +384,11 @@ trial14-all:
 # even after one fails, so that each result is on record. SIGNOFF_RECORD=--record writes the figures to
 # runs/signoff.csv.
 SIGNOFF_RECORD ?=
-OWN_CHECKS := check-floorplan-all check-floorplan-final-all check-reset-x check-exchange-latency check-scan-shift-all \
-  check-routed-all check-shares-all check-flat-timing check-budgets check-clock-slew-all equiv-all check-top-drc-markers \
-  check-event-count check-event-count-fault check-flag-proof check-flag-proof-fault check-spares-all check-spares-fault \
-  check-access-all check-access-fault check-fingerprint-all top-threads-trial
+OWN_CHECKS := check-floorplan-all check-floorplan-final-all check-reset-x check-exchange-latency \
+  check-scan-shift-all check-scan-shift-fault check-routed-all check-shares-all check-flat-timing \
+  check-flat-timing-fault check-budgets check-clock-slew-all equiv-all equiv-scan-fault check-top-drc-markers check-event-count check-event-count-fault check-flag-proof \
+  check-flag-proof-fault check-spares-all check-spares-fault check-access-all check-access-fault \
+  check-fingerprint-all top-threads-trial
 
 define signoff_rules
 .PHONY: signoff-$(1)

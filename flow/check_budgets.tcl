@@ -114,11 +114,12 @@ if {$session eq "flat"} {
   set_derates
 
   # CLOCK ARRIVALS
-  # Late arrivals serve setup and early ones hold, at every flip-flop and SRAM clock pin.
+  # Late arrivals serve setup and early ones hold, at every clock pin of every flip-flop and SRAM, the
+  # SRAM write clocks among them.
   set flat_file [open $flat_path.part w]
   set late_sinks {}
   set early_sinks {}
-  foreach pin [all_registers -clock_pins -edge_triggered] {
+  foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock==1"] {
     set name [get_full_name $pin]
     set late [get_property $pin arrival_max_rise]
     set early [get_property $pin arrival_min_rise]
@@ -314,7 +315,7 @@ set_derates
 # A top register's clock arrival is taken here for the top's delay, which starts at its clock pin, and
 # from the flat session for the clock term.
 set clock_gap 0.0
-foreach pin [all_registers -clock_pins -edge_triggered] {
+foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock==1"] {
   set name [get_full_name $pin]
   if {[owner $name] ne "top"} {
     continue

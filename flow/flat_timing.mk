@@ -36,3 +36,28 @@ $(foreach corner,SS FF,$(eval $(call flat_timing_rule,$(corner))))
 
 .PHONY: check-flat-timing
 check-flat-timing: check-flat-timing-SS check-flat-timing-FF
+
+# A trial of the check itself: the write clock pin of one tower-store SRAM in u_tile_1 gets a 100 ps wire, which only
+# a check that counts the SRAM write clocks sees. It passes when the SS func run fails on that tile's skew.
+FLAT_TRIAL_PIN := u_tile_1/u_store.g_bank[2].u_ram.u_ram/wclk
+FLAT_TRIAL_DELAY := 100
+FLAT_TRIAL_DIR = $(FLAT_TIMING_DIR)/trial
+
+.PHONY: check-flat-timing-fault
+check-flat-timing-fault: $(flat_timing_inputs)
+	@rm -rf $(FLAT_TRIAL_DIR) && mkdir -p $(FLAT_TRIAL_DIR)
+	@log=$(FLAT_TRIAL_DIR)/flat_timing_SS_func.log; \
+	  $(call layout_env,supercluster_builder) MACROS="$(layout_macros_cluster_tile) $(layout_macros_cluster_merger)" \
+	    SDC=constraints/supercluster_builder_func.sdc CHECK_CORNER=SS CHECK_MODE=func \
+	    FLAT_REPORT=$(FLAT_TRIAL_DIR)/flat_timing_SS.rpt FLAT_INSERTION_LIMIT=$(FLAT_INSERTION_LIMIT) \
+	    FLAT_PARTITION_SKEW_LIMIT=$(FLAT_PARTITION_SKEW_LIMIT) FLAT_PORT_SKEW_LIMIT=$(FLAT_PORT_SKEW_LIMIT) \
+	    FLAT_MEAN_TARGET_SS=$(FLAT_MEAN_TARGET_SS) FLAT_MEAN_SPREAD=$(FLAT_MEAN_SPREAD) \
+	    FLAT_TRIAL_PIN='$(FLAT_TRIAL_PIN)' FLAT_TRIAL_DELAY=$(FLAT_TRIAL_DELAY) \
+	    $(PNR_EXE) -exit flow/flat_timing.tcl > $$log 2>&1; status=$$?; \
+	  grep -E '^flat_timing: SS func (trial|FAIL)' $$log; \
+	  if ! grep -q '^flat_timing: SS func trial:' $$log; then \
+	    echo "flat_timing trial: FAIL (the delay was not set, see $$log)"; exit 1; fi; \
+	  if [ $$status -ne 0 ] && grep -q '^flat_timing: SS func FAIL skew_u_tile_1 ' $$log; then \
+	    echo "flat_timing trial: PASS (the check fails on u_tile_1's skew, as it must)"; \
+	  else \
+	    echo "flat_timing trial: FAIL (the check does not fail on u_tile_1's skew, see $$log)"; exit 1; fi

@@ -132,6 +132,24 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
+# TRIAL
+# A trial of the check itself gives one clock pin's wire FLAT_TRIAL_DELAY ps in place of its extracted delay.
+if {[info exists ::env(FLAT_TRIAL_PIN)]} {
+  set trial_pin [get_pins -quiet $::env(FLAT_TRIAL_PIN)]
+  if {[llength $trial_pin] != 1} {
+    fail "the trial pin $::env(FLAT_TRIAL_PIN) is not found"
+    finish
+  }
+  set trial_driver [get_pins -of_objects [get_nets -of_objects $trial_pin] -filter "direction==output"]
+  if {[llength $trial_driver] != 1} {
+    fail "the trial pin's net has [llength $trial_driver] drivers"
+    finish
+  }
+  set_assigned_delay -net -from $trial_driver -to $trial_pin $::env(FLAT_TRIAL_DELAY)
+  puts "flat_timing: $corner $mode trial: $::env(FLAT_TRIAL_DELAY) ps on the wire from [get_full_name $trial_driver] to\
+    $::env(FLAT_TRIAL_PIN)"
+}
+
 # SLACK
 # Paths are told apart by where they start and end: in a partition instance, or in the top's own
 # cells and ports.
@@ -217,9 +235,10 @@ foreach delay {max min} {
 
 # CLOCK ARRIVALS
 # The late arrival, derates included, at every flip-flop and SRAM clock pin. Clock gates are latches
-# and are left out.
+# and are left out. The timer's register clock pins hold an SRAM clock pin only where it starts an output
+# arc, which leaves out the tower store's write clock, so the sinks are every clock pin of every register.
 set sinks {}
-foreach pin [all_registers -clock_pins -edge_triggered] {
+foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock==1"] {
   set name [get_full_name $pin]
   set owner top
   regexp {^(u_tile_\d|u_merger)/} $name -> owner

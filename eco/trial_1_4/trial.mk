@@ -157,7 +157,8 @@ trial14-spacing-fault: $(TRIAL14_FINAL).def
 TRIAL14_MAIN_EQUIV = $(TRIAL14_BUILD)/equiv_main
 trial14_main_equiv = $(call equiv_command,supercluster_builder,$(TRIAL14_MAIN_EQUIV),$(TRIAL14_FINAL).v, \
   $(TRIAL14_TREE)/supercluster_builder/synth/stages,$(layout_macros_supercluster_builder), \
-  $(equiv_boxes_supercluster_builder),$(EQUIV_CLOCKS),$(EQUIV_HELD_INPUTS),$(EQUIV_REMOVED_OUTPUTS),$(RTL_SOURCES))
+  $(equiv_boxes_supercluster_builder),$(EQUIV_CLOCKS),$(EQUIV_HELD_INPUTS),$(equiv_removed_outputs_supercluster_builder), \
+  $(RTL_SOURCES),$(equiv_constant_outputs_supercluster_builder))
 
 .PHONY: trial14-equiv trial14-equiv-main
 trial14-equiv: trial14-synth $(TRIAL14_FINAL).def

@@ -79,6 +79,8 @@ module scan_shift_tb;
   int errors;
   int expected;
   logic observed;
+  int chain_errors [$];
+  string wrong_ports;
 
   initial begin
     if (!$value$plusargs("chains=%s", chains_path)) begin
@@ -88,6 +90,7 @@ module scan_shift_tb;
     foreach (chain_port[k]) begin
       lfsr.push_back(16'hACE1 ^ 16'(k * 40503) | 16'h0001);
       history.push_back({});
+      chain_errors.push_back(0);
     end
 
     cycles = longest + EXTRA_CYCLES;
@@ -101,6 +104,7 @@ module scan_shift_tb;
           observed = scan_out[chain_port[k]];
           if (observed !== 1'(expected)) begin
             errors++;
+            chain_errors[k]++;
             if (errors <= REPORT_LIMIT) begin
               $error("scan_out[%0d] after %0d shifts is %b, expected %0d (chain of %0d flops%s)", chain_port[k], n,
                      observed, expected, chain_length[k], chain_inverted[k] ? ", inverted" : "");
@@ -120,6 +124,13 @@ module scan_shift_tb;
     $display("SCAN-SHIFT: %0d chains of %0d to %0d flops, %0d shifts, %0d output bits checked, %0d wrong",
              chain_port.size(), shortest, longest, cycles, checked, errors);
     if (errors > 0) begin
+      wrong_ports = "";
+      foreach (chain_port[k]) begin
+        if (chain_errors[k] > 0) begin
+          wrong_ports = {wrong_ports, $sformatf(" scan_out[%0d]:%0d", chain_port[k], chain_errors[k])};
+        end
+      end
+      $display("SCAN-SHIFT: wrong bits at%s", wrong_ports);
       $display("SCAN-SHIFT FAIL");
     end else begin
       $display("SCAN-SHIFT PASS");
