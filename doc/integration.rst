@@ -91,6 +91,8 @@ The partitions' budgets and the top's share on every path class between them are
 (Partition budgets). One set holds for all four tiles and for the merger. The tables below are made by
 ``make budget-tables`` from constraints/clock_budgets.tsv, the partitions' SDCs, constraints/partition_budgets.tsv and
 the figures of ``make check-budgets`` and ``make check-flat-timing``, and the hand-off carries them as budgets.json.
+The measured figures are those of the flat run on release 1.4's rebuilt layout in runs/own_check_coverage.rst, whose
+sinks are every clock pin of every flop and SRAM, the tower-store SRAMs' write clocks included.
 
 Clock latency
 ~~~~~~~~~~~~~
@@ -103,10 +105,10 @@ flat run's skew, the latest sink less the earliest, which is at least that dista
 ==================== ============= =============== ==================== =============== ===================
 Level                Instance      SS stated (ps)  SS measured (ps)     FF stated (ps)  FF measured (ps)
 ==================== ============= =============== ==================== =============== ===================
-cluster_tile         u_tile_0      425 to 475 / 25 462.1 (+12.1) / 24.3 275 to 325 / 25 304.6 (+4.6) / 18.1
-cluster_tile         u_tile_1      425 to 475 / 25 462.1 (+12.1) / 24.3 275 to 325 / 25 304.5 (+4.5) / 18.1
-cluster_tile         u_tile_2      425 to 475 / 25 462.0 (+12.0) / 24.3 275 to 325 / 25 304.5 (+4.5) / 18.1
-cluster_tile         u_tile_3      425 to 475 / 25 462.0 (+12.0) / 24.3 275 to 325 / 25 304.5 (+4.5) / 18.1
+cluster_tile         u_tile_0      425 to 475 / 25 462.1 (+12.1) / 25.0 275 to 325 / 25 304.6 (+4.6) / 18.1
+cluster_tile         u_tile_1      425 to 475 / 25 462.1 (+12.1) / 25.0 275 to 325 / 25 304.5 (+4.5) / 18.1
+cluster_tile         u_tile_2      425 to 475 / 25 462.0 (+12.0) / 25.0 275 to 325 / 25 304.5 (+4.5) / 18.1
+cluster_tile         u_tile_3      425 to 475 / 25 462.0 (+12.0) / 25.0 275 to 325 / 25 304.5 (+4.5) / 18.1
 cluster_merger       u_merger      425 to 475 / 25 463.5 (+13.5) / 18.9 275 to 325 / 25 304.5 (+4.5) / 15.0
 supercluster_builder own registers 425 to 475 / 25 464.2 (+14.2) / 33.7 275 to 325 / 25 302.0 (+2.0) / 25.8
 ==================== ============= =============== ==================== =============== ===================
@@ -319,9 +321,12 @@ top's own       8        183            among the top's ``scan_in[267:0]`` and `
 =============== ======== ============== ================================================================
 
 The chains hold the spare flops too. The top wires every partition chain straight to a pair of its own ports, so the
-top has 268 chains of at most 398 flops. ASAP7's scan flop has only an inverting output, so a chain may invert, and
-``make check-scan-shift-all`` shifts through every chain of each final netlist. ``scan_en`` is held at 0 in ``func``
-and timed in ``shift`` at 10 ns.
+top has 268 chains of at most 398 flops. ASAP7's scan flop has only an inverting output, so a chain may invert.
+``make check-scan-shift-all`` shifts through every chain of each final netlist. At the top it traces all 268 chains
+from port to port, so that a chain that enters a partition at ``scan_in[k]`` must return from the same partition's
+``scan_out[k]`` to the top port of its own index, and shifts them with each partition as a model of one flop a chain.
+The partitions' own runs shift their chains through every flop. Equivalence compares the 260 return wires with
+``scan_en`` at 0. ``scan_en`` is held at 0 in ``func`` and timed in ``shift`` at 10 ns.
 
 SRAM stand-ins
 --------------
