@@ -50,6 +50,10 @@ swapped it stopped with "scan_in[67] ends at scan_out[125] through u_tile_1/scan
 ``scan_out[70]`` the trace and the simulation passed and recorded the chain as inverted, and equivalence found the
 copy not equivalent at ``scan_out[70]``. These copies were not kept.
 
+The metal-only trial's two equivalence runs (``make trial14-equiv trial14-equiv-main``, runs/trial_1_4.rst) were
+run again with the same outputs compared, on the trial stage rebuilt on this layout: the trial's final netlist equals
+the trial's RTL (exit 0, 20 s) and differs from main's (exit 1, first at ``sc_data[8]``), as it must.
+
 Weaknesses that remain:
 
 - An inversion on a wire between the top and a partition is recorded in the chain table and expected by the
