@@ -386,9 +386,9 @@ trial14-all:
 SIGNOFF_RECORD ?=
 OWN_CHECKS := check-floorplan-all check-floorplan-final-all check-reset-x check-exchange-latency \
   check-scan-shift-all check-scan-shift-fault check-routed-all check-shares-all check-flat-timing \
-  check-flat-timing-fault check-budgets check-clock-slew-all equiv-all equiv-scan-fault check-top-drc-markers check-event-count check-event-count-fault check-flag-proof \
-  check-flag-proof-fault check-spares-all check-spares-fault check-access-all check-access-fault \
-  check-fingerprint-all top-threads-trial
+  check-flat-timing-fault check-budgets check-clock-slew-all equiv-all equiv-scan-fault check-top-drc-markers \
+  check-event-count check-event-count-fault check-flag-proof check-flag-proof-fault check-spares-all \
+  check-spares-fault check-access-all check-access-fault check-fingerprint-all top-threads-trial
 
 define signoff_rules
 .PHONY: signoff-$(1)

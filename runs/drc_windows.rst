@@ -58,3 +58,17 @@ Each new draw of the tile added 39, 28 and 20 windows, of the merger 27, 20 and 
 tile took about 20 minutes, one of the merger about 11 and the top's 60. The spare islands add cells of kinds that the
 layouts already held, and no draw found a judged marker but M4.W.3 over the stand-ins. Draws with seed 5 at both
 partitions were stopped to give their cores to the ``--release`` runs, and are not counted.
+
+The top's M4.W.3 row tried again
+--------------------------------
+
+``signoff run signoff/supercluster_builder.toml --only drc -j 4`` ran once more, with its own ``--out``, on release
+1.4's top rebuilt from commit ``4f3a253`` (every fingerprint equal), with sign-off 1.6d. It took 2,451 s and ended as
+before::
+
+   OPEN  drc          3 of 4 items passed, 2451 s
+           fail rule/M4.W.3: 876 of 'M4 vertical width may not be an even integer multiple of its minimum width' ...
+           note: the deck ran on 264 of the die's 1320 windows; --seed draws others
+
+``make check-top-drc-markers`` on that run's markers read ``876 M4.W.3 markers, 17 SRAM footprints`` and passed, so
+every marker still lies over an SRAM stand-in, and the row stays open as a ``tool:`` item.
