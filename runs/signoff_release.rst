@@ -408,3 +408,34 @@ run's, and on the top in this run's tree after make handoff::
 
 The top can't pass ``--release`` while its M4.W.3 row is open: a release admits no pending row, and the row's 876
 markers are the same as in the whole run. The metal-only trial then ran in the same tree (runs/trial_1_4.rst, run 4).
+
+Run 9 (commit ``687eb7a``, release 1.4 with the widened own checks)
+--------------------------------------------------------------------
+
+The scan check and the flat clock figures were widened after run 8 (runs/own_check_coverage.rst), and three fault
+trials joined the own checks. ``make -j 2 signoff THREADS=6 SIGNOFF_RECORD=--record``, then ``make handoff THREADS=6``,
+ran in a fresh clone of commit ``687eb7a`` with an empty build folder. make signoff ended after 96 minutes with exit code
+0, and make handoff with exit code 0::
+
+   SIGNOFF PASS cluster_merger: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS cluster_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN supercluster_builder (not signed off): 29 passed; open: drc; not applicable: frozen, antenna, faults, record
+   fail rule/M4.W.3: 876 of 'M4 vertical width may not be an even integer multiple of its minimum width' ...
+   fingerprint: supercluster_builder equals doc/fingerprint_supercluster_builder.txt (58275 instances, ...)
+
+Every level was rebuilt to its committed fingerprint, so the layouts are run 8's, and the figures that ``--record``
+wrote equal those of run 8 (runs/signoff.csv is unchanged). Every own check passed, as in run 8, with these new or
+changed lines::
+
+   scan trace: 1467 flops, 268 of 268 chains traced port to port, 8 own chains of 183 to 184 flops, 260 chains
+     through partitions (260 partition pins, 0 to 0 flops of the level's own on the way)
+   SCAN-SHIFT: 268 chains of 1 to 184 flops, 248 shifts, 64737 output bits checked, 0 wrong
+   scan shift fault trial: PASS
+   flat_timing trial: PASS (the check fails on u_tile_1's skew, as it must)
+   equivalence: supercluster_builder: equivalent (exit 0, 1 s, 49607 fill, decap and tap cells left out)
+   equivalence fault trial: scan_out[67] scan_out[125] swapped FAIL as expected, differing at scan_out[125]
+   check_drc_markers: 876 M4.W.3 markers, 17 SRAM footprints
+
+Flat timing read the tile's skew as 25.0 ps at SS and 18.1 ps at FF with the write clocks counted, and every mean
+arrival as in run 8. The ``--release`` runs were not repeated: no layout, RTL, constraint or limit changed, and the top's ``tool:`` row,
+whose text alone changed, keeps the top from passing ``--release`` as before.
